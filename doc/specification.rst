@@ -1,0 +1,391 @@
+Conger-DGR specification
+========================
+
+Conger-DGR is the image-domain degridder engine of the imaging
+accelerator. It takes corrected 32 x 32 subgrids and pass descriptors
+from the preparation partition and returns visibilities. It is built in
+ASAP7 as one hard macro closed at 1.06 GHz (943 ps). Sixteen identical
+tiles do the arithmetic. The top holds seven SRAMs, the pass sequencer,
+the broadcast pipeline, result collection, both links and the register
+port. The tile is hardened once and placed sixteen times. Ports,
+registers and link formats are given in the interface specification.
+
+Function and rates
+------------------
+
+A pass takes one subgrid, sixteen timesteps (one per tile) and
+``CHANNELS`` channels. ``CHANNELS`` is 2, 4 or 6, and is 4 in this
+design. It is set in the package ``dgr_pkg`` and read by both levels.
+
+The sequencer broadcasts one pixel every pixel period of ``2 x CHANNELS``
+cycles, so a pass takes ``1,024 x 2 x CHANNELS`` cycles (8,192 at four
+channels). In cycle ``j`` of a pixel period each tile multiplies the
+phasor of channel ``j / 2`` by polarizations ``2 (j mod 2)`` and
+``2 (j mod 2) + 1``. Each tile therefore does two complex
+multiply-accumulates per cycle, and the engine 32. A pass yields
+``16 x CHANNELS`` visibilities, so the engine returns one visibility per
+128 cycles for every legal ``CHANNELS``. Passes run back to back with no
+idle cycle between them.
+
+Arithmetic
+----------
+
+The reference model (``model/dgr_model.py``) is the definition of every
+result. The rules below are the ones it implements.
+
+Coefficients. Each field is 18-bit two's complement. For channel ``c``
+the terms are ``u_c = u0 + c du``, ``v_c = v0 + c dv`` and
+``w_c = w0 + c dw``, each wrapped to 18 bits.
+
+Phase. Pixel ``k`` (0 to 1,023) lies at column ``x = k mod 32`` and row
+``y = k / 32``. Its direction cosine term ``n_k`` is 16-bit two's
+complement, with 15 fraction bits, taken from the w-term table. The phase
+in 20-bit turns is::
+
+    phase = (u_c x + v_c y + floor(w_c n_k / 2^15)) mod 2^20
+
+Phasor. The top ten bits of the phase, ``i = phase >> 10``, select the
+phasor. With ``T[m] = floor(511 sin(pi m / 512) + 0.5)`` for
+``m = 0 .. 256`` (IEEE double arithmetic), ``q = i >> 8`` and
+``j = i mod 256``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``q``
+     - cosine ``C``
+     - sine ``S``
+   * - 0
+     - ``T[256 - j]``
+     - ``T[j]``
+   * - 1
+     - ``-T[j]``
+     - ``T[256 - j]``
+   * - 2
+     - ``-T[256 - j]``
+     - ``-T[j]``
+   * - 3
+     - ``T[j]``
+     - ``-T[256 - j]``
+
+Both components are 10-bit two's complement (-511 to 511).
+
+Product. For a pixel component pair ``(a, b)`` (real, imaginary) the
+product with the phasor is ``re = a C - b S`` and ``im = a S + b C``. Each
+is rounded half-up to 17 bits: ``(x + 512) >> 10``, an arithmetic shift.
+
+Accumulation. Entry ``4c + p`` of a tile holds the 27-bit real and 27-bit
+imaginary sums of channel ``c`` and polarization ``p``. The first pixel of
+a pass writes its product alone. ``|C| + |S|`` is at most 723 in this
+table, so a rounded product is at most 23,136 in magnitude and 1,024 of
+them fit in 27 bits.
+
+Output. With shift ``s`` (0 to 15), each 27-bit sum ``a`` becomes
+``(a + 2^(s-1)) >> s`` (no rounding term when ``s`` is 0), saturated to
+-32,768 and 32,767.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``dgr_link_in``
+     - Registers the ``in_`` link in a two-entry skid buffer and sorts
+       words by kind. Keeps the link framing, the subgrid numbers and the
+       written-pixel count, and resynchronizes after a compute reset.
+   * - ``dgr_sequencer``
+     - Pass queue of sixteen entries, raster read of the subgrid and
+       w-term tables, the two subgrid interlocks, pass turnaround and the
+       coefficient preload of the next pass.
+   * - ``dgr_broadcast``
+     - Spine pipeline that carries the tile bus to every tile: one centre
+       register and one row register per row and side.
+   * - ``dgr_collect``
+     - Reads each tile's result buffer over the tile bus and writes one
+       128-bit word per visibility into the output buffer.
+   * - ``dgr_link_out``
+     - Reads the output buffer and drives the ``out_`` link from
+       registers.
+   * - ``dgr_regs``
+     - Register port on ``cfg_clk`` and its handshake into the compute
+       domain, ``CONTROL``, ``STATUS``, counters and w-term table access.
+   * - Wrappers
+     - ``dgr_sram_256x128``, ``dgr_sram_256x64``, ``dgr_clock_gate``,
+       ``dgr_sync`` (two-flop synchronizer), ``dgr_reset_sync``.
+
+Memories
+~~~~~~~~
+
+All SRAMs are single-port kit macros on ``clk``, read one cycle after the
+address is registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Contents and address
+   * - Subgrid buffer
+     - 4 x ``fakeram_256x128``
+     - pixel ``k`` in macro ``k / 256`` at address ``k mod 256``
+   * - Phase-increment table
+     - 1 x ``fakeram_256x128``
+     - slot ``s``, tile ``t`` at address ``16 s + t``, bits as in the
+       coefficient word ``[107:0]``
+   * - w-term table
+     - 1 x ``fakeram_256x64``
+     - ``n`` of pixel ``k`` at address ``k / 4``, bits
+       ``[16 (k mod 4) + 15 : 16 (k mod 4)]``
+   * - Output buffer
+     - 1 x ``fakeram_256x128``
+     - visibility words, a circular buffer of 256
+
+Subgrids and interlocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The subgrid buffer holds one subgrid, written in place. Subgrids are
+numbered modulo 4. The loader's number advances at every first-pixel
+word, and the command path's number at every flagged pass command. Each
+queued pass keeps the number of its subgrid, its slot and its output
+shift.
+
+Pixel ``k`` counts as written for a pass on subgrid ``q`` when the loader
+is past ``q`` (``(L - q) mod 4`` is 1 or 2), or is on ``q`` with a
+written-pixel count above ``k``. Otherwise the sequencer leaves the pixel
+period empty and tries ``k`` again in the next period. One count cannot
+serve two subgrids: with a single count, a loader that moves to a third
+subgrid while the second is still being read makes the second's pixels
+look unwritten, and both sides then wait for each other.
+
+The write of new pixel ``k`` waits until every queued or running pass on
+an older subgrid has read pixel ``k``. Passes on older subgrids are ahead
+in the queue, so only the running pass can be one of them once the loader
+has started the new subgrid.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``dgr_tile_phase``
+     - Running and shadow coefficient sets; forms each channel's phase,
+       one pixel ahead of the multipliers.
+   * - ``dgr_tile_phasor``
+     - Sine and cosine lookup from the quarter-wave table.
+   * - ``dgr_tile_cmul`` (two)
+     - 16-bit complex pixel component times 10-bit phasor, rounded to 17
+       bits.
+   * - ``dgr_tile_accfile``
+     - ``4 x CHANNELS`` entries of 54 bits in flip-flops, three read ports
+       and two write ports, one clock gate per entry.
+   * - ``dgr_tile_drain``
+     - Reads finished sums, shifts, rounds and saturates them, and holds
+       them in a result buffer of ``4 x CHANNELS`` 32-bit words.
+
+Tile bus
+~~~~~~~~
+
+Every tile sees the same broadcast, delayed equally by the spine. The tile
+registers all its ``bc_`` inputs, and drives ``res_data`` from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``
+     - in
+     - Compute clock
+   * - ``rst_n``
+     - in
+     - Synchronous reset, active low, from the top's reset pipeline
+   * - ``bc_tile_id[3:0]``
+     - in
+     - Tile index ``t = 4R + S``, tied at the top
+   * - ``bc_valid``
+     - in
+     - A beat is present
+   * - ``bc_kind[1:0]``
+     - in
+     - 0 pixel, 1 coefficient, 2 drain, 3 read
+   * - ``bc_ctrl[9:0]``
+     - in
+     - Pixel and drain beat controls, below
+   * - ``bc_index[9:0]``
+     - in
+     - Pixel beat: index of the next pixel; read beat: word index in
+       ``[4:0]``
+   * - ``bc_data[143:0]``
+     - in
+     - Pixel beat: pixel in ``[127:0]``, ``n`` of the next pixel in
+       ``[143:128]``; coefficient beat: coefficient word ``[111:0]``
+   * - ``res_data[31:0]``
+     - out
+     - Result word chosen by the latest read beat
+   * - ``scan_en``
+     - in
+     - Scan shift enable and clock-gate test enable
+   * - ``scan_in[1:0]``
+     - in
+     - Scan chain inputs
+   * - ``scan_out[1:0]``
+     - out
+     - Scan chain outputs, tied low in the RTL
+
+.. list-table:: ``bc_ctrl`` of a pixel beat
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``pixel``
+     - ``bc_data[127:0]`` is a pixel to accumulate; 0 makes a priming
+       beat that only carries the next pixel
+   * - 1
+     - ``first``
+     - The pixel is pixel 0 of its pass; its products are written alone
+   * - 2
+     - ``last``
+     - The pixel is pixel 1,023 of its pass
+   * - 3
+     - ``drain_now``
+     - With ``last``: every result buffer is free, so the drain follows
+       this pixel at once
+   * - 4
+     - ``next``
+     - ``bc_index`` and ``bc_data[143:128]`` give the next pixel
+   * - 5
+     - ``next_new``
+     - The next pixel is pixel 0 of a new pass: the shadow coefficient
+       set becomes the running set before its phase is formed
+   * - 9:6
+     - ``shift``
+     - Output shift of the pass being drained (with ``drain_now``, and in
+       a drain beat)
+
+Beat rules, counted in cycles at the tile pins:
+
+1. Pixel beats (priming ones too) are at least ``2 x CHANNELS`` cycles
+   apart. A period with no pixel beat is an empty period, which the tile
+   skips.
+2. The phase of the next pixel is formed from the ``next`` fields of the
+   latest pixel beat and is used by the following pixel beat with
+   ``pixel`` set.
+3. A coefficient beat loads the shadow set of the tile whose
+   ``bc_tile_id`` equals the word's ``tile`` field. The sixteen
+   coefficient beats of a pass come after the beat with ``next_new`` of
+   the previous pass and before the pass's own ``next_new`` beat.
+4. A pass ends with a ``last`` pixel beat. With ``drain_now`` the drain
+   follows at once and the next pass's first pixel beat may come one
+   period later. Without it, the sums stay in the accumulators until a
+   drain beat, which comes at least ``4 x CHANNELS`` cycles after the
+   ``last`` beat. The next pixel beat with ``pixel`` set comes at least
+   ``2 x CHANNELS`` cycles after the drain beat.
+5. A drain's result words are readable from 64 cycles after the beat that
+   started it until the next drain starts. Word ``4c + p`` holds channel
+   ``c``, polarization ``p``, real part in ``[15:0]``.
+6. A read beat in cycle ``n`` puts word ``bc_index[4:0]`` on ``res_data``
+   from cycle ``n + 2`` until the next read beat changes it.
+7. Coefficient and read beats may use any cycle that carries no other
+   beat.
+
+Accumulator schedule and drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entry ``4c + p`` is touched once per pixel period, every ``2 x CHANNELS``
+cycles, which is four cycles at the smallest setting. In cycle ``j`` of a
+period, entries ``2j`` and ``2j + 1`` are read into registers by read
+ports 0 and 1, added to the products in the next cycle, and written by
+write ports 0 and 1 in the cycle after that. The loop is three cycles
+long, so one design serves every legal ``CHANNELS`` without a bypass.
+
+Let the last pixel's write of pair ``j`` fall in cycle ``W + j``. Each
+value lives exactly ``2 x CHANNELS`` cycles, so read port 2 alone would
+have ``4 x CHANNELS - 1`` cycles for ``4 x CHANNELS`` entries. On a drain
+that follows the last pixel at once, entry 0 is taken from write port 0's
+add register in cycle ``W`` and entries 1 onwards through read port 2 in
+cycles ``W + 1`` onwards. Entry ``i`` is final from cycle
+``W + i / 2 + 1`` and is overwritten by the next pass in cycle
+``W + 2 x CHANNELS + i / 2``, so every read falls inside its window. The
+last entry is read in the cycle of its overwrite and sees the old value.
+
+A drain that starts later, on a drain beat, reads every entry through
+read port 2, entry 0 first. By then the add register has taken the sums
+of the later pairs and no longer holds entry 0.
+
+The sequencer sets ``drain_now`` only when the collector has read every
+word of the previous drain. Otherwise it holds the turnaround, counts it
+in ``TURNAROUND_HOLDS``, and sends a drain beat once the collector is
+done. With no pass queued, it sends the drain beat as soon as the
+collector is done.
+
+Broadcast latency
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Step
+   * - 0
+     - spine
+     - address registered into the four subgrid macros
+   * - 1
+     - spine centre
+     - SRAM data selected and registered (centre register)
+   * - 2
+     - spine, each row and side
+     - row register
+   * - 3
+     - tile
+     - input register at the tile boundary
+   * - 4 to 5
+     - tile
+     - operand registers at the multipliers
+
+Clocks and resets
+-----------------
+
+``clk`` clocks the tiles and the top's datapath, and ``cfg_clk`` the
+register port alone. Accesses that reach the compute domain cross by a
+four-phase request/acknowledge handshake, with two-flop synchronizers on
+the request and acknowledge and the address and data held stable, so no
+multicycle or false path is needed inside a clock.
+
+Each reset port feeds a reset synchronizer in its domain
+(``dgr_reset_sync``), whose output is asserted asynchronously and released
+after two edges. Two plain registers follow it. Their output is the
+domain's reset, used by the logic and by the port gates, so that
+assertion also follows a clock edge. Registers use synchronous reset,
+since the kit's scan flip-flops have none, and only control state is
+reset. In ``scan_mode`` each synchronizer is bypassed by its reset port.
+The tiles' ``rst_n`` comes from the top's reset through the row
+registers.
+
+Clock gates (``dgr_clock_gate``) sit on each accumulator entry, on the
+running and shadow coefficient sets, on the pixel registers and on the
+result buffer. Every gate has its test enable on ``scan_en``.
+
+Test
+----
+
+Both levels have full scan, in chains of one clock domain each. Flops are
+swapped for scan flops after floorplan and stitched by location after
+global placement. Each tile has two chains. At the top, chain ``k`` (0 to
+7) runs through tiles ``2k`` and ``2k + 1`` (``t = 4R + S``), both chains
+of each; chain 8 holds the top's ``clk`` flops and chain 9 its ``cfg_clk``
+flops. ``scan_en`` selects shift, and every clock runs at 100 MHz in mode
+``shift``.
