@@ -268,7 +268,8 @@ cycles.
    * - ``0x005``
      - ``TURNAROUND_HOLDS``
      - RO
-     - Pass turnarounds held because a tile's result buffer was not empty
+     - Last pixel beats sent without an immediate drain, because the
+       collector had not yet read every result of the previous drain
    * - ``0x006``
      - ``EMPTY_PERIODS``
      - RO
@@ -286,8 +287,8 @@ cycles.
 Every counter is 16 bits wide in ``[15:0]``, stops at 65,535 and is
 cleared by a compute reset. ``CONTROL`` and the counters are held in the
 compute domain, so a compute reset clears them and a configuration reset
-does not. ``STATUS[0]`` (idle) is 1 when no pass is queued, running or
-waiting for its drain.
+does not. ``STATUS[0]`` (idle) is 1 when no pass is queued or running and no held
+drain is pending. Collection of the last drain may still be going on.
 
 The access completes with ``cfg_error`` set, and changes nothing, in these
 cases:
@@ -322,13 +323,16 @@ Conflicts
      - The pixel period is left empty (counted in ``EMPTY_PERIODS``) and
        pixel ``k`` is tried again in the next period.
    * - Subgrid-buffer write and read in one cycle on one macro
-     - The read (sequencer) takes the macro; the write waits one cycle.
+     - The read (sequencer) takes the macro; the write waits for a cycle without a read.
    * - Phase-table write and coefficient preload read in one cycle
-     - The read takes the macro; the write waits one cycle.
+     - The read takes the macro; the write waits for a cycle without a read.
    * - Output-buffer write (collector) and read (output link) in one cycle
-     - The read takes the macro; the write waits one cycle.
+     - The read takes the macro; the write waits for a cycle without a read.
    * - ``WTERM`` access while a pass is queued or running
      - Completes with ``cfg_error``; the table is unchanged.
+   * - Pass command taken while a ``WTERM`` access is in progress
+     - The command is queued, but no pass starts until the access has
+       completed, so the access sees the engine idle.
    * - Register access during a compute reset
      - Completes with ``cfg_error``; nothing changes.
    * - ``CONTROL`` write while passes are queued
@@ -352,9 +356,11 @@ while their domain is in reset.
 
 Compute reset alone (``rst_n``):
 
-- The pass queue, running pass, tiles' accumulators and result buffers,
-  output buffer, skid buffer, link framing, ``CONTROL`` and the counters
-  are cleared. The SRAM contents are kept, among them the w-term table.
+- The pass queue, running pass, skid buffer, link framing, ``CONTROL``
+  and the counters are cleared. The contents of the tiles' accumulators
+  and result buffers and of the output buffer are discarded, and no
+  visibility leaves until a pass that starts after the reset completes.
+  The SRAM contents are kept, among them the w-term table.
 - After every compute reset, the power-on one included, the input link
   resynchronizes. Pixel and first-pixel words are dropped and counted in
   ``DROPPED_PIXELS``, and pass commands are dropped and counted in

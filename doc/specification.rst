@@ -14,8 +14,10 @@ Function and rates
 ------------------
 
 A pass takes one subgrid, sixteen timesteps (one per tile) and
-``CHANNELS`` channels. ``CHANNELS`` is 2, 4 or 6, and is 4 in this
-design. It is set in the package ``dgr_pkg`` and read by both levels.
+``CHANNELS`` channels. ``CHANNELS`` is 2, 4 or 6, and is 6 in this
+design, the legal setting nearest the planned tile size (the counts of
+each setting are recorded with the first synthesis run in runs/). It is
+set in the package ``dgr_pkg`` and read by both levels.
 
 The sequencer broadcasts one pixel every pixel period of ``2 x CHANNELS``
 cycles, so a pass takes ``1,024 x 2 x CHANNELS`` cycles (8,192 at four
@@ -163,8 +165,10 @@ look unwritten, and both sides then wait for each other.
 
 The write of new pixel ``k`` waits until every queued or running pass on
 an older subgrid has read pixel ``k``. Passes on older subgrids are ahead
-in the queue, so only the running pass can be one of them once the loader
-has started the new subgrid.
+in the queue, so only the running pass and the pass after it need to be
+checked. The write is held while the pass after the running one is on an
+older subgrid, or while the running pass is on an older subgrid and has
+not yet read pixel ``k``.
 
 Tile
 ----
@@ -269,7 +273,8 @@ registers all its ``bc_`` inputs, and drives ``res_data`` from a register.
    * - 5
      - ``next_new``
      - The next pixel is pixel 0 of a new pass: the shadow coefficient
-       set becomes the running set before its phase is formed
+       set becomes the running set before its phase is formed. Set only
+       with ``next``
    * - 9:6
      - ``shift``
      - Output shift of the pass being drained (with ``drain_now``, and in
@@ -297,7 +302,9 @@ Beat rules, counted in cycles at the tile pins:
    started it until the next drain starts. Word ``4c + p`` holds channel
    ``c``, polarization ``p``, real part in ``[15:0]``.
 6. A read beat in cycle ``n`` puts word ``bc_index[4:0]`` on ``res_data``
-   from cycle ``n + 2`` until the next read beat changes it.
+   from cycle ``n + 2`` until the next read beat changes it. An index of
+   ``4 x CHANNELS`` or more gives 0. Before the first drain after a reset
+   the words are undefined.
 7. Coefficient and read beats may use any cycle that carries no other
    beat.
 

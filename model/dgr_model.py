@@ -1,7 +1,7 @@
 import math
 from collections import deque
 
-CHANNELS = 4
+CHANNELS = 6
 TILES = 16
 SLOTS = 16
 SIDE = 32
