@@ -1,0 +1,31 @@
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_EXE ?= gatesyn
+
+# kit libraries by corner, LVT first, since the first file sets the units
+asap7_libs = $(foreach vt,LVT RVT SLVT,$(foreach kind,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_2*.lib.gz))) $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call asap7_libs,SS)
+FAST_LIBS := $(call asap7_libs,FF)
+
+# The flow's own list, plus every flop and latch without a scan twin, so
+# that all flops come out as DFFHQN and can be swapped for SDFH.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# design description
+design_json = $(or $($(1)_DESIGN_JSON),designs/$(1).json)
+design_value = $(shell $(PYTHON) -c 'import functools, json, sys; value = functools.reduce(lambda node, key: (node or {}).get(key), sys.argv[2].split("."), json.load(open(sys.argv[1]))); value = [f"{k}={v}" for k, v in value.items()] if isinstance(value, dict) else value; print(" ".join(value) if isinstance(value, list) else value or "")' $(call design_json,$(1)) $(2))
+design_clocks = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' $(call design_json,$(1)))
+
+define synth_rules
+$(BUILD)/synth/$(2)/$(1).v: $$(call design_value,$(1),files) $$(call design_value,$(1),flow.sdc) \
+		$(wildcard constraints/$(1)_*.sdc) tools/synth.tcl $$(call design_json,$(1))
+	mkdir -p $$(@D)
+	@echo "synthesis of $(1) into $$@"
+	@SYNTH_TOP=$$(call design_value,$(1),top) SYNTH_OUT=$$(@D) SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILES="$$(call design_value,$(1),files)" SYNTH_DEFINES="$$(call design_value,$(1),defines) $(3)" \
+	SYNTH_SDC=$$(call design_value,$(1),flow.sdc) SYNTH_LIBS="$(SLOW_LIBS) $$($(1)_MACRO_SLOW_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  $(SYNTH_EXE) tools/synth.tcl > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $$(@D)/synth.log
+	@$(PYTHON) scripts/slvt_share.py $$@ | tee $$(@D)/counts.txt; test $$$${PIPESTATUS[0]} -le 1
+endef
