@@ -1,0 +1,39 @@
+export DESIGN_NAME = dgr_tile
+export DESIGN_NICKNAME = dgr_tile
+export PLATFORM = asap7
+
+# libraries, LVT first so that taps, ties and hold buffers are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# The platform assigns this list outright, so it is set with override.
+# DFFHQx4 has no scan twin, and the scan flops and clock gates come only
+# from the scan script and the RTL.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# floorplan
+export DIE_AREA = 0 0 53.568 69.12
+export CORE_AREA = 1.08 1.08 52.488 68.04
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/scan_swap.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
+export SKIP_REPORT_METRICS = 1
+
+# scan chains, each a triple of clock, scan input and scan output
+export SCAN_ENABLE = scan_en
+export SCAN_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_CONSTRAINTS = $(DESIGN_DIR)/../../constraints/dgr_tile_common.sdc
+export POST_CTS_TCL = $(DESIGN_DIR)/../common/post_cts.tcl

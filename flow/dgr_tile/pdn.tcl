@@ -1,0 +1,17 @@
+# supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The top lands its vertical M7 straps on the M6 straps, which are the
+# tile's supply pins. Each net has one M5 and one M6 strap every 5.4 um
+# (20 rows), so no cell sits more than 2.7 um of rail from a strap.
+define_pdn_grid -name tile -voltage_domains CORE -pins M6
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}

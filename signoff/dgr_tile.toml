@@ -1,0 +1,49 @@
+include = "signoff/dgr_tile.limits.toml"
+design = "designs/dgr_tile.json"
+
+[files]
+synth = "build/synth/dgr_tile/dgr_tile.v"
+def = "build/dgr_tile/dgr_tile_placed.def"
+gds = "build/dgr_tile/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dgr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dgr_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after floorplan and are stitched into two chains after global placement"
+
+# tile bus budgets, derived in the constraints from the spine's row registers
+[[timing.port]]
+name = ["bc_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
