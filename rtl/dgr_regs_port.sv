@@ -27,8 +27,10 @@ module dgr_regs_port (
     RETURN
   } state_t;
 
-  state_t state;
-  logic   ack;
+  state_t      state;
+  logic        ack;
+  logic [31:0] read_data;
+  logic        error;
 
   // A new access starts only once the compute side has dropped its
   // acknowledge, which also covers an access abandoned by a reset here.
@@ -37,12 +39,12 @@ module dgr_regs_port (
       state <= IDLE;
       request <= 1'b0;
       ack <= 1'b0;
-      cfg_rdata <= '0;
-      cfg_error <= 1'b0;
+      read_data <= '0;
+      error <= 1'b0;
     end else begin
       ack <= 1'b0;
-      cfg_rdata <= '0;
-      cfg_error <= 1'b0;
+      read_data <= '0;
+      error <= 1'b0;
       case (state)
         IDLE: begin
           if (cfg_req && !acknowledge) begin
@@ -54,8 +56,8 @@ module dgr_regs_port (
           if (acknowledge) begin
             request <= 1'b0;
             ack <= 1'b1;
-            cfg_rdata <= request_write ? 32'd0 : response_data;
-            cfg_error <= response_error;
+            read_data <= request_write ? 32'd0 : response_data;
+            error <= response_error;
             state <= RETURN;
           end
         end
@@ -77,6 +79,11 @@ module dgr_regs_port (
     end
   end
 
+  // port gates
+  // The reset can assert at the edge that loads the response, so every
+  // output is gated, not only the acknowledge.
   assign cfg_ack = ack && cfg_reset_n;
+  assign cfg_rdata = read_data & {32{cfg_reset_n}};
+  assign cfg_error = error && cfg_reset_n;
 
 endmodule
