@@ -1,0 +1,27 @@
+module fakeram_256x64 (
+  output reg [63:0] rd_out,
+  input [7:0] addr_in,
+  input we_in,
+  input [63:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [63:0] mem [0:255];
+  integer address;
+
+  // power-up contents are arbitrary but known, so that four-state runs see no X from a word never written
+  initial
+    for (address = 0; address < 256; address = address + 1)
+      mem[address] = {2{$urandom}};
+
+  always @(posedge clk)
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {64{1'bx}};
+    end
+
+endmodule
