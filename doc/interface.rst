@@ -5,7 +5,8 @@ Conger-DGR has one compute clock (``clk``) and one configuration clock
 (``cfg_clk``). Every port other than the clocks, the resets and the scan
 ports is synchronous to one of them. All data ports are registered on the
 block side. A transfer on a valid/ready link takes place at a rising edge
-of ``clk`` at which both valid and ready are high.
+of ``clk`` at which both valid and ready are high. Once valid is high, it
+and the word stay unchanged until the transfer.
 
 Ports
 -----
@@ -211,6 +212,9 @@ link or give wrong results, and no error is reported.
    breaks this rule blocks the link.
 4. A subgrid is 1,024 pixel words: one first-pixel word and 1,023 pixel
    words.
+5. At most sixteen passes can be queued or running. A further pass
+   command waits at the head of the skid buffer, so it must not come
+   ahead of pixel words that the queued passes still need.
 
 Up to sixteen passes can be queued. Passes run in the order of their
 commands, back to back. Each queued pass keeps the output shift that
@@ -330,15 +334,19 @@ Conflicts
      - The read takes the macro; the write waits for a cycle without a read.
    * - ``WTERM`` access while a pass is queued or running
      - Completes with ``cfg_error``; the table is unchanged.
-   * - Pass command taken while a ``WTERM`` access is in progress
-     - The command is queued, but no pass starts until the access has
-       completed, so the access sees the engine idle.
+   * - Pass command transferred after a ``WTERM`` write's ``cfg_req`` rose
+       and before its ``cfg_ack``
+     - Either the write completes with ``cfg_error`` and changes nothing,
+       or it completes normally and the pass uses the new value. No pass
+       starts while an access that has reached the compute domain is in
+       progress.
    * - Register access during a compute reset
      - Completes with ``cfg_error``; nothing changes.
    * - ``CONTROL`` write while passes are queued
-     - Passes already queued keep the shift they took; later commands take
-       the new one. The order of the write and a command in flight on the
-       link is free.
+     - Passes already queued keep the shift they took. A command
+       transferred after the write's ``cfg_ack`` takes the new shift, one
+       transferred before its ``cfg_req`` rose takes the old one, and one
+       in between may take either.
    * - Output buffer full
      - The collector stops, result buffers stay full, and the next pass
        turnaround is held (counted in ``TURNAROUND_HOLDS``) until every

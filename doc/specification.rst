@@ -396,3 +396,75 @@ global placement. Each tile has two chains. At the top, chain ``k`` (0 to
 of each; chain 8 holds the top's ``clk`` flops and chain 9 its ``cfg_clk``
 flops. ``scan_en`` selects shift, and every clock runs at 100 MHz in mode
 ``shift``.
+
+Floorplan
+---------
+
+The block is a central spine with two columns of four tiles on either
+side. Data enters from the north over the spine, flows through the SRAMs,
+the sequencer and the row registers to the tiles, and returns through the
+collector and the output buffer to the south edge.
+
+Spine. Two SRAM columns face a central logic strip of 30 um that holds the
+top's own cells. The four subgrid macros stand in the west column,
+mirrored so that their pins (all on the macro's west edge, on M4) face
+east. The phase-increment table, the w-term table and the output buffer
+stand in the east column with their pins facing west. Each column is
+split by gaps of 12 um plus the macro halo in line with channels A and C:
+sg0 beside row 0, sg1 and sg2 beside rows 1 and 2, sg3 beside row 3, and
+on the east side the phase-increment table beside row 0, the w-term table
+beside rows 1 and 2, the output buffer beside row 3. The macros block M1
+to M4, and M5 and M7 are vertical, so a wire can cross a macro east to
+west only on M6. The gaps carry the outer tiles' buses on M2, M4 and M6.
+
+Tile rows. Rows 0 and 2 are flipped about the x axis and the east tiles
+are mirrored about the y axis, so the pin band of every tile faces the
+spine and lies at channel A (rows 0 and 1) or channel C (rows 2 and 3).
+Channels A and C are 12 um wide, the specification's limit for a plain
+channel. The SRAM stack fixes the tile height: rows 1 and 2 and the
+channel between them must fit beside sg1 and sg2 (168 um plus two
+halos), so a channel of at most 12 um needs a tile at least 80.2 um tall,
+and row 0 beside sg0 allows at most 88.3 um. The tile width then follows
+from its synthesized area at the 58% starting utilization. No logic is
+placed in any channel or gap.
+
+Tile. The outline is derived by ``flow/dgr_tile`` from the synthesized
+area. All pins lie in one band of the spine-facing (east) edge at its
+north end, in the tile's own orientation, with the clock pin in the
+middle of the band. Tiles route on M1 to M6 and carry their own grid to
+M6, with their supply pins on M6. The top routes signals on M1 to M7
+(M7 is vertical, so the top has no horizontal layer over a tile) and
+carries power on M7 to M9.
+
+Size against the plan. At ``CHANNELS`` 6 the tile synthesizes to about
+11,400 cells and 2,000 um2, 42% of the planned 27,000 cells. With the
+height fixed by the SRAM stack, the tile comes out about 45 um wide
+instead of the planned 63 um, so the block is about 265 x 372 um rather
+than near-square. A square block would need either a tile far below the
+58% starting utilization or channels wider than 12 um, so the
+utilization and channel targets are kept and the aspect ratio is listed
+as open.
+
+Clock distribution
+------------------
+
+The clock pin sits on the south edge under the spine. A trunk runs up the
+central strip with one tap per row and side, balanced so that inner and
+outer tiles, the spine's flops and the SRAMs see the same arrival. The
+insertion delay from ``clk`` to any flop is at most 595 ps at both
+corners. About 150 ps of it is spent inside a tile, whose clock pin sits
+in the middle of its pin band, and the rest in the top's trunk. Skew over
+the whole compute domain is at most 100 ps.
+
+Power
+-----
+
+The top's grid is M7 (vertical, landing on the tiles' M6 straps), M8 and
+M9. In the spine it also has M1 and M2 rails for the top's rows and M5
+straps onto the SRAMs' M4 supply stripes, and it has no M6 straps in the
+crossing gaps. The grid is fed on M9 from the chip's bump array, taken as
+one bump per rail every 50 um in both directions. This bump map is a
+planning assumption for chip integration to confirm. The static drop
+budget of 3% is split 1% inside a tile and 2% from the bumps to the tile
+pins, because the drops of the two levels add. SRAM power for the
+analysis is 3 mW per 256x128 and 1.5 mW per 256x64 macro.
