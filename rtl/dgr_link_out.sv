@@ -21,25 +21,25 @@ module dgr_link_out (
   input  logic [127:0] buffer_read_data
 );
 
-  logic [7:0]   write_pointer;
-  logic [7:0]   read_pointer;
-  logic [8:0]   stored;
-  logic         fetching;
-  logic         head_valid;
-  logic [127:0] head_data;
-  logic         spare_valid;
-  logic [127:0] spare_data;
+  localparam int DEPTH = 3;
+
+  logic [7:0]                  write_pointer;
+  logic [7:0]                  read_pointer;
+  logic [8:0]                  stored;
+  logic                        fetching;
+  logic [1:0]                  held;
+  logic [DEPTH-1:0][127:0]     word;
 
   // fetch ahead
-  // Head, spare and the word in flight never exceed two, so a consumer that
-  // takes every cycle gets a word every cycle.
-  logic take;
-  logic fetch;
-  logic room;
+  // The fetch decision uses registered state only, so out_ready reaches
+  // nothing but the output registers' selects. Three output registers let a
+  // consumer that takes every cycle get a word every cycle.
+  logic       take;
+  logic       fetch;
+  logic [1:0] remaining;
 
-  assign take = head_valid && out_ready;
-  assign room = take || !(head_valid && (spare_valid || fetching));
-  assign fetch = stored != 9'd0 && room;
+  assign take = held != 2'd0 && out_ready;
+  assign fetch = stored != 9'd0 && 3'(held) + 3'(fetching) < 3'(DEPTH);
   assign write_grant = write_request && !fetch;
   assign buffer_full = stored[8];
 
@@ -48,14 +48,15 @@ module dgr_link_out (
   assign buffer_address = fetch ? read_pointer : write_pointer;
   assign buffer_write_data = write_data;
 
+  assign remaining = held - 2'(take);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
       fetching <= 1'b0;
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      held <= '0;
     end else begin
       if (write_grant) begin
         write_pointer <= write_pointer + 8'd1;
@@ -65,29 +66,30 @@ module dgr_link_out (
       end
       stored <= stored + 9'(write_grant) - 9'(fetch);
       fetching <= fetch;
-      if (!head_valid || take) begin
-        head_valid <= spare_valid || fetching;
-        spare_valid <= spare_valid && fetching;
-      end else if (fetching) begin
-        spare_valid <= 1'b1;
-      end
+      held <= remaining + 2'(fetching);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!head_valid || take) begin
-      if (spare_valid) begin
-        head_data <= spare_data;
+  // output registers, word 0 on the link
+  for (genvar index = 0; index < DEPTH; index++) begin : output_word
+    logic [127:0] shifted;
+
+    if (index < DEPTH - 1) begin : shift
+      assign shifted = take ? word[index + 1] : word[index];
+    end else begin : last
+      assign shifted = word[index];
+    end
+
+    always_ff @(posedge clk) begin
+      if (fetching && remaining == 2'(index)) begin
+        word[index] <= buffer_read_data;
       end else begin
-        head_data <= buffer_read_data;
+        word[index] <= shifted;
       end
-    end
-    if (fetching && (spare_valid || (head_valid && !take))) begin
-      spare_data <= buffer_read_data;
     end
   end
 
-  assign out_valid = head_valid && reset_n;
-  assign out_data = head_data;
+  assign out_valid = held != 2'd0 && reset_n;
+  assign out_data = word[0];
 
 endmodule
