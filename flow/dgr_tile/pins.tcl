@@ -4,40 +4,16 @@ set dbu [$tech getDbUnitsPerMicron]
 set edge_x [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set band_top [[$block getCoreArea] yMax]
 
-# M6 supply straps, widened by one track on each side
-set clearance [[$tech findLayer M6] getPitch]
-set blocked {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} continue
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
-      lappend blocked [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
-    }
-  }
-}
-
-proc free_of {y ranges} {
-  foreach range $ranges {
-    if {$y >= [lindex $range 0] && $y <= [lindex $range 1]} { return 0 }
-  }
-  return 1
-}
-
 # Places run south from the north end of the east edge, on every second
-# M4 and M6 track, and skip the M6 supply straps.
+# M4 track. M4 alone is used because the top flips rows 0 and 2, and no
+# tile origin puts both M4 and M6 pins on the top's tracks in that case.
 set places {}
-foreach layer {M4 M6} {
-  set grid [$block findTrackGrid [$tech findLayer $layer]]
-  set ys [lsort -integer -decreasing [$grid getGridY]]
-  set taken 0
-  foreach y $ys {
-    if {$y > $band_top} continue
-    if {$layer eq "M6" && ![free_of $y $blocked]} continue
-    if {[incr taken] % 2} { lappend places [list $y $layer] }
-  }
+set grid [$block findTrackGrid [$tech findLayer M4]]
+set taken 0
+foreach y [lsort -integer -decreasing [$grid getGridY]] {
+  if {$y > $band_top} continue
+  if {[incr taken] % 2} { lappend places [list $y M4] }
 }
-set places [lsort -integer -decreasing -index 0 $places]
 
 # clock and signal ports, buses kept in bit order
 set clock_ports {}
