@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run that decided something. Slacks are at the slow corner
+in mode ``func`` unless the record says otherwise. Figures from a stand-in
+tile abstract are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 12 10 8 8 8 8 12 30
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - tile synthesis, CHANNELS 2, 4, 6
+     - befe389
+     - synthesis
+     - +1 (estimate)
+     -
+     -
+     -
+     -
+     - 1,995 um2 of cells at 6
+     - ``dgr_tile/synthesis.rst``
+   * - tile placement
+     - ae092b8
+     - detailed placement
+     - +12.2
+     - 0
+     - not run
+     -
+     -
+     - core 3,442 um2, 68.5% placed
+     - ``dgr_tile/placement.rst``
+   * - top floorplan and placement, stand-in tile
+     - 03a5680
+     - detailed placement, global route
+     - -13.7
+     - -34.1
+     - not run
+     - 6 tracks on 5 edges
+     -
+     - die 128,456 um2
+     - ``dgr_top/floorplan.rst``
