@@ -4,7 +4,7 @@ PNR_EXE ?= $(shell command -v laypnr)
 # A stage is built again when its inputs change in content: the flow itself
 # goes by dates, and the netlist is given with -o so that it never runs
 # synthesis, which also hides a new netlist from it.
-pnr_hash = cat $(1) | sha256sum | cut -c1-16
+pnr_hash = cat $(1) /dev/null | sha256sum | cut -c1-16
 pnr_guard = new=$$($(call pnr_hash,$(2))); old=$$(cat $(1).inputs 2>/dev/null); [ "$$new" = "$$old" ] || rm -f $(1)
 pnr_stamp = $(call pnr_hash,$(2)) > $(1).inputs
 
@@ -54,14 +54,47 @@ $$($(1)_WORK)/$(1)_placed.def: $$($(1)_RESULTS)/3_place.odb $(ROOT)/flow/common/
 	@! grep -H "STA-.* not found" $$($(1)_WORK)/logs/1_synth.log $$($(1)_WORK)/logs/3_placed.log \
 	  || { echo "a constraint matches nothing"; rm -f $$@; exit 1; }
 
-# Views of the placed level, from constraints without their driving cells,
-# which write_timing_model would count into every arc.
+# clock tree, with the level's own repair in its POST_CTS_TCL
+.PHONY: $(1)-pnr-cts
+$(1)-pnr-cts: $(1)-pnr-detail-place
+	@$$(call pnr_guard,$$($(1)_RESULTS)/4_1_cts.odb,$$($(1)_CTS_INPUTS))
+	$$($(1)_ORFS) $$($(1)_RESULTS)/4_cts.odb
+	@$$(call pnr_stamp,$$($(1)_RESULTS)/4_1_cts.odb,$$($(1)_CTS_INPUTS))
+
+.PHONY: $(1)-pnr-global-route
+$(1)-pnr-global-route: $(1)-pnr-cts
+	@$$(call pnr_guard,$$($(1)_RESULTS)/5_1_grt.odb,$$($(1)_GLOBAL_ROUTE_INPUTS))
+	$$($(1)_ORFS) $$($(1)_RESULTS)/5_1_grt.odb
+	@$$(call pnr_stamp,$$($(1)_RESULTS)/5_1_grt.odb,$$($(1)_GLOBAL_ROUTE_INPUTS))
+	@grep -A12 "GRT-0096" $$($(1)_WORK)/logs/5_1_grt.log | grep "^Total" | tail -1
+	@awk '/^Total / {last = $$$$NF; seen = 1} END {exit !(seen && last == 0)}' $$($(1)_WORK)/logs/5_1_grt.log \
+	  || { echo "global route: overflow, or no congestion report in $$($(1)_WORK)/logs/5_1_grt.log"; exit 1; }
+
+# detailed route and filler cells
+.PHONY: $(1)-pnr-route
+$(1)-pnr-route: $(1)-pnr-global-route
+	@$$(call pnr_guard,$$($(1)_RESULTS)/5_2_route.odb,$$($(1)_ROUTE_INPUTS))
+	$$($(1)_ORFS) $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_route.sdc
+	@$$(call pnr_stamp,$$($(1)_RESULTS)/5_2_route.odb,$$($(1)_ROUTE_INPUTS))
+
+# final database, DEF, netlist, parasitics and GDS
+.PHONY: $(1)-pnr-final
+$(1)-pnr-final: $(1)-pnr-route
+	@$$(call pnr_guard,$$($(1)_WORK)/logs/6_report.log,$$($(1)_FINAL_INPUTS))
+	$$($(1)_ORFS) $$($(1)_WORK)/logs/6_report.log
+	@$$(call pnr_stamp,$$($(1)_WORK)/logs/6_report.log,$$($(1)_FINAL_INPUTS))
+	$$($(1)_ORFS) $$($(1)_RESULTS)/6_final.gds
+
+# Views from constraints without their driving cells, which
+# write_timing_model would count into every arc. A routed stage is timed
+# with extracted wires and its built tree.
+$(1)_VIEWS_STAGE ?= 3_place
 .PHONY: $(1)-pnr-views
-$(1)-pnr-views: $(1)-pnr-detail-place
+$(1)-pnr-views: $$(if $$(filter 6_final,$$($(1)_VIEWS_STAGE)),$(1)-pnr-final,$(1)-pnr-detail-place)
 	mkdir -p $$($(1)_WORK)/views
 	grep -v set_driving_cell $$($(1)_RESULTS)/2_floorplan.sdc > $$($(1)_WORK)/views/$(1)_views.sdc
 	for corner in slow fast; do \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner \
-	    VIEWS_STAGE=3_place VIEWS_SDC=$$($(1)_WORK)/views/$(1)_views.sdc VIEWS_DIR=$$($(1)_WORK)/views || exit 1; \
+	    VIEWS_STAGE=$$($(1)_VIEWS_STAGE) VIEWS_SDC=$$($(1)_WORK)/views/$(1)_views.sdc VIEWS_DIR=$$($(1)_WORK)/views || exit 1; \
 	done
 endef
