@@ -27,7 +27,16 @@ set outside [at_mean_arrival clk]
 # is given 470 ps, which leaves the tile 943 - 28 - 470 = 445 ps for its
 # port buffer and register.
 set_input_delay {*}$outside -max 470 [get_ports {bc_* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {bc_* rst_n}]
+
+# Hold at the tile inputs. Both registers hang on the one balanced clock, so
+# the earliest arrival is the row register's own clock-to-output. The
+# fastest flop of the kit (SLVT DFFHQNx1 or SDFHx1) takes 22 ps at the fast
+# corner with a 5 ps clock slew and its smallest load, 21 ps with the 5%
+# early derate. The shortest wire, from the strip across an SRAM and its
+# halo to an inner tile, is about 19 um of M4 and adds under 1 ps, which is
+# left out. That gives 20 ps.
+set bus_hold 20
+set_input_delay {*}$outside -min $bus_hold [get_ports {bc_* rst_n}]
 set_output_delay {*}$outside -max 470 [get_ports res_data*]
 set_output_delay {*}$outside -min 0 [get_ports res_data*]
 

@@ -23,5 +23,8 @@ set outside [at_mean_arrival clk]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+
+# the tile bus keeps the row register's 20 ps of the functional constraints
+set_input_delay {*}$outside -min 20 [get_ports {bc_* rst_n}]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

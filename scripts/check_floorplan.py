@@ -108,13 +108,14 @@ def read_def(path):
     return layout
 
 
-def read_config(path):
+def read_config(paths):
     settings = {}
-    with open(path, encoding="utf-8") as handle:
-        for line in handle:
-            match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path, encoding="utf-8") as handle:
+            for line in handle:
+                match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -316,7 +317,7 @@ def check_chains(report, layout, args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
-    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--config", nargs="+", required=True, help="the flow's config.mk and its includes")
     parser.add_argument("--synth-area", required=True, help="synthesis results with an 'area' line")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--utilization", type=float, default=58.0)
@@ -344,7 +345,7 @@ def main():
         settings = read_config(args.config)
         for key in ("DIE_AREA", "CORE_AREA"):
             if key not in settings:
-                raise Unreadable(f"{args.config}: no {key}")
+                raise Unreadable(f"{' '.join(args.config)}: no {key}")
         synth_area = read_synth_area(args.synth_area)
         sizes, classes = read_lef_sizes(args.lef)
         expected = [tuple(entry.split("=", 1)) for entry in args.macro]

@@ -3,7 +3,7 @@ design = "designs/dgr_tile.json"
 
 [files]
 synth = "build/synth/dgr_tile/dgr_tile.v"
-def = "build/dgr_tile/dgr_tile_placed.def"
+def = "build/dgr_tile/results/6_final.def"
 gds = "build/dgr_tile/results/6_final.gds"
 
 [[mode]]
@@ -20,11 +20,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after floorplan and are stitched into two chains after global placement"
 
-# tile bus budgets, derived in the constraints from the spine's row registers
+# Tile bus budgets, derived in the constraints from the spine's row
+# registers. The least input delay is the row register's own clock-to-output
+# at the fast corner, in both modes.
 [[timing.port]]
 name = ["bc_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.02, 0.47]
+
+[[timing.port]]
+name = ["bc_*", "rst_n"]
+modes = ["shift"]
+input_pct = [0.2, 40.0]
 
 [[timing.port]]
 name = ["res_*"]

@@ -8,7 +8,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEWS_STAGE).odb
 read_sdc $::env(VIEWS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# a routed level is timed with its tree and extracted wires
+if {[string match 6_* $::env(VIEWS_STAGE)]} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set name $::env(DESIGN_NAME)

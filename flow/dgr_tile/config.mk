@@ -14,9 +14,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # from the scan script and the RTL.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# floorplan
-export DIE_AREA = 0 0 53.568 69.12
-export CORE_AREA = 1.08 1.08 52.488 68.04
+# floorplan: outline.py derives the outline into this include
+include $(WORK_HOME)/outline.mk
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/scan_swap.tcl
@@ -33,7 +32,6 @@ export SKIP_REPORT_METRICS = 1
 export SCAN_ENABLE = scan_en
 export SCAN_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]
 
-# clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export FLOW_CONSTRAINTS = $(DESIGN_DIR)/../../constraints/dgr_tile_common.sdc
-export POST_CTS_TCL = $(DESIGN_DIR)/../common/post_cts.tcl
+# clock tree and the repairs after it, kept apart so that a change there
+# builds again from the clock tree and not from the floorplan
+include $(dir $(DESIGN_CONFIG))cts.mk

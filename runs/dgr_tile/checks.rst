@@ -50,3 +50,49 @@ The flow's own checks after detailed placement
 (``dgr_tile_checks_placed.txt``) failed once too, on the supply pins of the
 buffers that the scan stitch adds at the scan ports. The stitch script now
 ends with ``global_connect``.
+
+Routed flow and reports
+-----------------------
+
+The scripts of the outline, the routed stages and the tile's reports were
+run on bad inputs too (kept under ``build/checks``). Each one failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Script
+     - Result
+   * - synthesis results without an ``area`` line
+     - ``outline.py``
+     - exit 1, no area line
+   * - a platform folder without ``fakeram_256x128.lef``
+     - ``outline.py``
+     - exit 1, no such file
+   * - flow settings without the outline include
+     - ``check_floorplan.py``
+     - exit 2, no ``DIE_AREA``
+   * - the first outline against the placed DEF
+     - ``check_floorplan.py``
+     - FAIL (die, core, keep-out), exit 1
+   * - global route log whose last congestion total is 3
+     - overflow check of the global route rule
+     - exit 1
+   * - a file with no congestion report
+     - overflow check of the global route rule
+     - exit 1
+   * - constraints without a clock
+     - ``clock_report.tcl``
+     - error, no clock
+   * - a prefix that matches no instance
+     - ``accfile_report.tcl``
+     - error, no instance under ``acc_file``
+   * - constraints without a clock
+     - ``accfile_report.tcl``
+     - error, 1,487 pins not timed
+   * - a routed stage without its SPEF (``6_1_fill``)
+     - ``timing_report.tcl``
+     - error, no parasitics
+   * - two corners in one session
+     - ``views.tcl``
+     - error, give exactly one corner
