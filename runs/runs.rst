@@ -49,3 +49,23 @@ tile abstract are estimates.
      -
      - die 128,456 um2
      - ``dgr_top/floorplan.rst``
+   * - tile to GDS, M4 and M6 pins
+     - e2fd646
+     - GDS, whole sign-off
+     - +35.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2,398 um2 of cells
+     - ``dgr_tile/routing.rst`` (failed only ``record``)
+   * - tile to GDS, M4 pins
+     - e2fd646
+     - GDS, whole sign-off
+     - +39.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,396 um2 of cells, 70.3% routed
+     - ``dgr_tile/routing.rst`` (SIGNOFF PASS)
