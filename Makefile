@@ -31,7 +31,7 @@ check-steps:
 	@echo $(CHECK_STEPS)
 
 # bench, lock and mutants of each level, as sign-off judges them
-function-%:
+function-tile function-top: function-%:
 	signoff run signoff/dgr_$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$*
 
 # constraints of the top on its synthesized netlist, with the placed tile's views
