@@ -26,7 +26,9 @@
       "+test=back_to_back",
       "+test=delayed_drain",
       "+test=spacing +seed=3",
-      "+test=reset"
+      "+test=reset",
+      "+test=restart +seed=4",
+      "+test=saturation +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

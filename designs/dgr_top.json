@@ -55,7 +55,9 @@
       "+test=compute_reset +seed=6",
       "+test=config_reset +seed=7",
       "+test=registers +seed=8",
-      "+test=errors +seed=9"
+      "+test=errors +seed=9",
+      "+test=link_rate +seed=10",
+      "+test=scan_mode +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -199,6 +199,29 @@ module dgr_tile_tb;
     return item;
   endfunction
 
+  // zero coefficients hold the phase at 0, so equal pixels add up coherently and the sums saturate
+  function automatic TilePass coherent_pass(input int shift);
+    TilePass item;
+    logic [127:0] pixel;
+    item = new;
+    item.number = pass_count++;
+    item.shift = shift;
+    pixel = {16'h4e20, 16'h4e20, 16'h8000, 16'h8000, 16'h7fff, 16'h8000, 16'h8000, 16'h7fff};
+    foreach (item.pixels[k])
+      item.pixels[k] = pixel;
+    foreach (item.nterm[k])
+      item.nterm[k] = 16'(draw(state));
+    foreach (item.coef[t])
+      item.coef[t] = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [127:0] word;
+      word = reference.visibility(item.pixels, item.nterm, item.coef[TILE_ID], c, shift);
+      for (int p = 0; p < 4; p++)
+        item.expected[4 * c + p] = word[32 * p +: 32];
+    end
+    return item;
+  endfunction
+
   function automatic logic [CTRL_WIDTH-1:0] control(input bit pixel, input bit first, input bit last,
                                                     input bit drain_now, input bit next, input bit next_new,
                                                     input int shift);
@@ -300,6 +323,44 @@ module dgr_tile_tb;
     repeat (4) fill();
   endtask
 
+  // a pass is cut by a reset of a few cycles while the phase sequence of its
+  // latest pixel is still running, and the next pass is primed in the first
+  // cycle after the reset ends. its coefficients are loaded before the reset,
+  // which leaves the shadow set alone.
+  task automatic restart(input int delay, input int cycles, input int cut_pixels);
+    TilePass next;
+    schedule = '{new_pass(9000, 3), new_pass(11000, 4)};
+    next = schedule[1];
+    queue_coefficients(schedule[0]);
+    prime(0);
+    for (int k = 0; k < cut_pixels; k++) begin
+      if (k == cut_pixels - 1)
+        flush_coefficients();
+      wait_until(last_pixel_beat + PERIOD);
+      pixel_beat(control(1, k == 0, 0, 0, 1, 0, 0), k + 1, schedule[0].nterm[k + 1], schedule[0].pixels[k]);
+    end
+    repeat (delay) fill();
+
+    tick();
+    rst_n = 1'b0;
+    drive_idle();
+    repeat (cycles - 1) begin
+      tick();
+      drive_idle();
+    end
+    tick();
+    rst_n = 1'b1;
+    drive(BEAT_PIXEL, control(0, 0, 0, 0, 1, 1, draw(state)), 0, {next.nterm[0], draw_pixel(state, 32767)});
+    coef_queue.delete();
+    read_queue.delete();
+    check_queue.delete();
+    last_pixel_beat = now;
+    last_drain = now - PERIOD;
+
+    schedule = '{next};
+    run_pass(0, DRAIN_NOW_END, 0, 0);
+  endtask
+
   task automatic reset_tile(input int cycles);
     tick();
     rst_n = 1'b0;
@@ -366,6 +427,18 @@ module dgr_tile_tb;
         passes = '{new_pass(10000, 5), new_pass(7000, 4)};
         endings = '{DRAIN_NOW_NEXT, DRAIN_NOW_END};
         delays = '{0, 0};
+        run_sequence(passes, endings, 0, delays);
+      end
+      "restart": begin
+        // both parities of the gap between the cut pixel and the priming beat
+        restart(0, 1, 30);
+        restart(1, 1, 30);
+        restart(0, 2, 30);
+      end
+      "saturation": begin
+        passes = '{coherent_pass(0), coherent_pass(9), coherent_pass(10), new_pass(32767, 0)};
+        endings = '{DRAIN_NOW_NEXT, HELD_NEXT, DRAIN_NOW_NEXT, DRAIN_NOW_END};
+        delays = '{0, 4 * CHANNELS, 0, 0};
         run_sequence(passes, endings, 0, delays);
       end
       default: fail($sformatf("unknown test %s", test));

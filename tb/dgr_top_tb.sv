@@ -129,7 +129,9 @@ module dgr_top_tb;
       $display("ERROR cycle %0d (%0t): %s", cycle, $time, text);
   endfunction
 
-  // a domain is in reset from the second rising edge after its port falls to the fourth after it rises
+  // a domain is in reset from the second rising edge after its port falls to the fourth after it rises, or
+  // the second in scan_mode, where the synchronizer is bypassed
+  int release_edges = 4;
   int compute_fall_edges = 0;
   int compute_rise_edges = 0;
   bit compute_down = 1'b0;
@@ -153,7 +155,7 @@ module dgr_top_tb;
     end else begin
       if (compute_rise_edges < 100)
         compute_rise_edges++;
-      if (compute_rise_edges == 4) begin
+      if (compute_rise_edges == release_edges) begin
         compute_down = 1'b0;
         compute_judged = 1'b1;
       end
@@ -169,7 +171,7 @@ module dgr_top_tb;
     end else begin
       if (config_rise_edges < 100)
         config_rise_edges++;
-      if (config_rise_edges == 4) begin
+      if (config_rise_edges == release_edges) begin
         config_down = 1'b0;
         config_judged = 1'b1;
       end
@@ -270,6 +272,9 @@ module dgr_top_tb;
   int words_received = 0;
   longint first_word_cycle = -1;
   longint last_word_cycle = -1;
+  longint pass_end_cycles [$];
+  longint pass_start_cycles [$];
+  longint first_pixel_cycles [$];
 
   function automatic void expect_pass();
     logic [127:0] word;
@@ -294,6 +299,22 @@ module dgr_top_tb;
     end
   endfunction
 
+  // every pass takes the same path from its drain to the link, so back-to-back
+  // passes start leaving PASS_CYCLES apart. a lost pixel period shows as 2 x CHANNELS more.
+  task automatic check_turnarounds(input int first, input int last);
+    for (int pass = first + 1; pass <= last; pass++) begin
+      longint interval;
+      if (pass >= pass_start_cycles.size()) begin
+        fail($sformatf("pass %0d never left", pass));
+        break;
+      end
+      interval = pass_start_cycles[pass] - pass_start_cycles[pass - 1];
+      if (interval > PASS_CYCLES + PERIOD / 2)
+        fail($sformatf("pass %0d started leaving %0d cycles after pass %0d, a pass takes %0d", pass, interval,
+                       pass - 1, PASS_CYCLES));
+    end
+  endtask
+
   function automatic void consume(input logic [127:0] word);
     int index;
     if (current_words.size() == 0) begin
@@ -304,6 +325,8 @@ module dgr_top_tb;
       expect_pass();
     end
     index = WORDS_PER_PASS - current_words.size();
+    if (index == 0)
+      pass_start_cycles.push_back(cycle);
     if (word !== current_words[0])
       fail($sformatf("pass %0d word %0d (tile %0d, channel %0d): got %h, expected %h", current.number, index,
                      index / CHANNELS, index % CHANNELS, word, current_words[0]));
@@ -312,6 +335,8 @@ module dgr_top_tb;
       first_word_cycle = cycle;
     last_word_cycle = cycle;
     words_received++;
+    if (current_words.size() == 0)
+      pass_end_cycles.push_back(cycle);
   endfunction
 
   // link driver, consumer and port checks, at the falling edge of clk
@@ -324,6 +349,7 @@ module dgr_top_tb;
   bit out_ready_blocked = 1'b0;
   longint in_transfers = 0;
   longint stall_cycles = 0;
+  longint stalls = 0;
   longint longest_stall = 0;
   bit compute_was_down = 1'b0;
   longint reset_end_cycle = -1;
@@ -370,6 +396,8 @@ module dgr_top_tb;
     end
     if (link_holding && in_ready === 1'b1) begin
       link_transfer(in_kind, in_data);
+      if (in_kind == 2'd1)
+        first_pixel_cycles.push_back(cycle);
       void'(link_queue.pop_front());
       link_holding = 1'b0;
       in_transfers++;
@@ -378,6 +406,7 @@ module dgr_top_tb;
       stall_cycles = 0;
     end else if (link_holding) begin
       stall_cycles++;
+      stalls++;
       if (stall_cycles > longest_stall)
         longest_stall = stall_cycles;
     end
@@ -561,6 +590,11 @@ module dgr_top_tb;
     end
   endtask
 
+  task automatic send_zero_coefficients(input int slot);
+    for (int tile = 0; tile < TILES; tile++)
+      send(2'd2, coef_word(tile, slot, coef_fields(0, 0, 0, 0, 0, 0)));
+  endtask
+
   task automatic send_command(input int slot, input bit new_subgrid);
     send(2'd3, command_word(slot, new_subgrid));
   endtask
@@ -568,6 +602,11 @@ module dgr_top_tb;
   task automatic send_pixels(input int first, input int count, input int amplitude);
     for (int k = first; k < first + count; k++)
       send(k == 0 ? 2'd1 : 2'd0, draw_pixel(state, amplitude));
+  endtask
+
+  task automatic send_constant_pixels(input int first, input int count, input logic [127:0] pixel);
+    for (int k = first; k < first + count; k++)
+      send(k == 0 ? 2'd1 : 2'd0, pixel);
   endtask
 
   task automatic send_subgrid(input int amplitude);
@@ -606,7 +645,7 @@ module dgr_top_tb;
     // released a quarter cycle after the falling edge, away from any rising edge
     @(negedge clk);
     #(high_ns / 2.0) rst_n = 1'b1;
-    while (compute_down || compute_rise_edges < 4)
+    while (compute_down || compute_rise_edges < release_edges)
       @(negedge clk);
   endtask
 
@@ -710,8 +749,97 @@ module dgr_top_tb;
     send_coefficients(2, 1'b0, 1'b1);
     send_command(2, 1'b1);
     send_subgrid(120);
+
+    // five more on the last subgrid, then one from an empty queue whose head has moved to entry 8
+    for (int slot = 3; slot < 8; slot++) begin
+      wait_link_idle();
+      write_control(slot * 2 - 5);
+      send_coefficients(slot, 1'b0);
+      send_command(slot, 1'b0);
+    end
+    wait_outputs(10 * PASS_CYCLES);
+    check_counters(0, 8);
+    check_idle();
+    check_turnarounds(0, 7);
+    write_control(1);
+    send_coefficients(8, 1'b0);
+    send_command(8, 1'b0);
+    wait_outputs(3 * PASS_CYCLES);
+    check_counters(0, 9);
+    check_idle();
+  endtask
+
+  // subgrid 1's first pixels load at one word a cycle while pass 0 reads another macro of subgrid 0, and the
+  // pass on subgrid 1 follows with no gap. subgrid 1 is one pixel throughout, so tile 0, whose coefficients
+  // are zero, saturates both ways.
+  task automatic run_link_rate();
+    longint stalls_before;
+    logic [127:0] pixel;
+    pixel = {16'h4e20, 16'h4e20, 16'h8000, 16'h8000, 16'h7fff, 16'h8000, 16'h8000, 16'h7fff};
+    write_control(6);
+    send_coefficients(0, 1'b0);
+    send_command(0, 1'b1);
+    send_coefficients(1, 1'b0, 1'b1);
+    send_command(1, 1'b1);
+    send_subgrid(15000);
+    wait_link_idle();
+    while (cycle < first_pixel_cycles[0] + 400 * PERIOD)
+      @(negedge clk);
+    stalls_before = stalls;
+    send_constant_pixels(0, 256, pixel);
+    wait_link_idle();
+    if (stalls != stalls_before)
+      fail($sformatf("the link stalled %0d cycles while loading macro 0 of subgrid 1 during reads of macro 1",
+                     stalls - stalls_before));
+    send_constant_pixels(256, PIXELS - 256, pixel);
+
+    // zero coefficients in every tile at shift 9 put each result within 66 of the saturation limits
+    wait_link_idle();
+    write_control(9);
+    send_zero_coefficients(2);
+    send_command(2, 1'b0);
     wait_outputs(5 * PASS_CYCLES);
     check_counters(0, 3);
+    check_idle();
+    check_turnarounds(0, 2);
+  endtask
+
+  // in scan_mode with scan_en low the reset ports act through the bypass and the engine computes as usual
+  task automatic run_scan_mode();
+    bit error;
+    logic [31:0] rdata;
+
+    out_ready_percent = 80;
+    expect_register(ADDR_ID, {24'h444752, 8'(CHANNELS)}, 32'hffffffff, "ID in scan_mode");
+    write_control(2);
+    send_coefficients(0, 1'b0);
+    send_command(0, 1'b1);
+    send_subgrid(3000);
+    wait_words(WORDS_PER_PASS / 2);
+
+    // compute reset with a word waiting, taken in the first cycle after it
+    #(high_ns / 3.0) rst_n = 1'b0;
+    while (!compute_down)
+      @(negedge clk);
+    send_coefficients(1, 1'b0);
+    wait_cycles(20);
+    compute_reset_release();
+    wait_cycles(2);
+    if (first_transfer_after_reset != reset_end_cycle)
+      fail($sformatf("the word offered in the first cycle after the compute reset (%0d) was taken in cycle %0d",
+                     reset_end_cycle, first_transfer_after_reset));
+    send_command(1, 1'b1);
+    send_subgrid(9000);
+
+    // configuration reset with an access in flight, and an access in the first cycle after it
+    config_reset_during_access(2, 4);
+    cfg_start(1'b0, ADDR_CONTROL, '0);
+    cfg_finish(rdata, error, 1'b0);
+    if (error || rdata !== 32'h0)
+      fail($sformatf("CONTROL read in the first cycle after the configuration reset: %h, error %b", rdata, error));
+
+    wait_outputs(3 * PASS_CYCLES);
+    check_counters(0, 1);
     check_idle();
   endtask
 
@@ -843,6 +971,25 @@ module dgr_top_tb;
     check_counters(0, 1);
     check_idle();
     $display("compute reset: released at cycle %0d, %0d pixel words dropped", released, dropped_pixels);
+
+    // a second reset, released in the high phase of clk with a word waiting
+    @(negedge clk);
+    rst_n = 1'b0;
+    while (!compute_down)
+      @(negedge clk);
+    send_coefficients(7, 1'b0);
+    wait_cycles(6);
+    @(posedge clk);
+    #(high_ns / 2.0) rst_n = 1'b1;
+    while (compute_down || compute_rise_edges < release_edges)
+      @(negedge clk);
+    wait_cycles(2);
+    if (first_transfer_after_reset != reset_end_cycle)
+      fail($sformatf("the word offered in the first cycle after the second compute reset (%0d) was taken in cycle %0d",
+                     reset_end_cycle, first_transfer_after_reset));
+    wait_link_idle();
+    expect_register(ADDR_STATUS, 32'h5, 32'h1f07, "STATUS while resynchronizing");
+    check_counters(0, 0);
   endtask
 
   // the configuration domain enters reset at the rising edge that ends the access's cycle numbered after
@@ -857,7 +1004,7 @@ module dgr_top_tb;
     cfg_outstanding = 1'b0;
     repeat (hold) @(negedge cfg_clk);
     #(cfg_period_ns / 4.0) cfg_rst_n = 1'b1;
-    while (config_down || config_rise_edges < 4)
+    while (config_down || config_rise_edges < release_edges)
       @(negedge cfg_clk);
   endtask
 
@@ -992,6 +1139,10 @@ module dgr_top_tb;
     foreach (slot_coef[slot, tile])
       slot_coef[slot][tile] = '0;
     watchdog_cycles = 40 * PASS_CYCLES + 200000;
+    if (test == "scan_mode") begin
+      scan_mode = 1'b1;
+      release_edges = 2;
+    end
     start_up();
 
     case (test)
@@ -1004,6 +1155,8 @@ module dgr_top_tb;
       "config_reset": run_config_reset();
       "registers": run_registers();
       "errors": run_errors();
+      "link_rate": run_link_rate();
+      "scan_mode": run_scan_mode();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
