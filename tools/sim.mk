@@ -8,7 +8,7 @@ REGRESS_CHANNELS ?= 2 4 6
 
 .PHONY: sim-tile sim-top regress bench
 
-test: sim-tile regress
+test: sim-tile regress xcheck
 
 # design and bench files, then one line of plusargs per run, from designs/NAME.json
 SIM_FILES = import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))
@@ -55,6 +55,65 @@ regress:
 .PHONY: sim-top-channels
 sim-top-channels:
 	$(call sim_runs,dgr_top,dgr_top_tb,$(SIM_BUILD)/dgr_top_c$(CHANNELS),+define+DGR_CHANNELS=$(CHANNELS))
+
+# four-state reset check: the design's files and one own bench, from unknown registers
+XCHECK_FILES = import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"] + sys.argv[2:]))
+
+define xcheck_run
+	@mkdir -p $(SIM_BUILD)/xcheck
+	@$(PYTHON) -c '$(XCHECK_FILES)' designs/$(1).json tb/dgr_tb_pkg.sv tb/$(2).sv > $(SIM_BUILD)/xcheck/$(1).f
+	@for model in $(SIM_MODELS); do echo "-v $$model" >> $(SIM_BUILD)/xcheck/$(1).f; done
+	@poppy sim -f $(SIM_BUILD)/xcheck/$(1).f --top $(2) --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	  --cache $(SIM_BUILD)/cache --seed $(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/xcheck/$(1).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $(SIM_BUILD)/xcheck/$(1).log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "PASS  xcheck $(1)"; \
+	else \
+	  echo "FAIL  xcheck $(1), see $(SIM_BUILD)/xcheck/$(1).log"; grep -m 5 ERROR $(SIM_BUILD)/xcheck/$(1).log; exit 1; \
+	fi
+endef
+
+.PHONY: xcheck xcheck-top xcheck-tile
+
+xcheck: xcheck-tile xcheck-top
+
+xcheck-tile:
+	$(call xcheck_run,dgr_tile,dgr_xcheck_tile_tb)
+
+xcheck-top:
+	$(call xcheck_run,dgr_top,dgr_xcheck_top_tb)
+
+# scan shift through every chain of a stitched netlist, with the kit's cell models and no timing
+SCAN_TILE_NETLIST ?= $(BUILD)/dgr_tile/dgr_tile_placed.v
+SCAN_TOP_NETLIST ?= $(BUILD)/dgr_top/dgr_top_placed.v
+
+define scan_run
+	@poppy sim -f $(1)/run.f --top dgr_scan_tb --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) \
+	  --cache $(SIM_BUILD)/cache > $(1)/sim.log 2>&1; \
+	status=$$?; \
+	grep '^chain' $(1)/sim.log; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $(1)/sim.log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "PASS  scan shift, see $(1)/sim.log"; \
+	else \
+	  echo "FAIL  scan shift, see $(1)/sim.log"; grep -m 10 ERROR $(1)/sim.log; exit 1; \
+	fi
+endef
+
+.PHONY: scan-shift-tile scan-shift-top
+
+scan-shift-tile:
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_TILE_NETLIST) --top dgr_tile --clock clk \
+	  --hold scan_en=1 --hold rst_n=1 --out $(BUILD)/verif/scan_tile
+	$(call scan_run,$(BUILD)/verif/scan_tile)
+
+# the reset synchronizers' flops have an asynchronous set or reset, which no
+# scan flop of the kit has, so they stay off the chains. scan_mode bypasses them.
+scan-shift-top:
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TILE_NETLIST) --top dgr_top \
+	  --clock clk --clock cfg_clk --hold scan_en=1 --hold scan_mode=1 --hold rst_n=1 --hold cfg_rst_n=1 \
+	  --unscanned 'u_reset_sync.*' --unscanned 'u_cfg_reset_sync.*' \
+	  --model tb/models/fakeram_256x128.v --model tb/models/fakeram_256x64.v --out $(BUILD)/verif/scan_top
+	$(call scan_run,$(BUILD)/verif/scan_top)
 
 # the bench as sign-off runs it, once signoff/NAME.toml exists
 bench:
