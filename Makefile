@@ -22,7 +22,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # continuous integration, step by step (.ci/run runs each one and counts)
-CHECK_STEPS := test function-tile function-top tile-detail-place tile-check tile-equiv tile-early top-early-synth
+CHECK_STEPS := test function-tile function-top tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth
 
 .PHONY: check check-steps function-tile function-top top-early-synth
 check: $(CHECK_STEPS)
