@@ -93,7 +93,7 @@ $(1)_VIEWS_STAGE ?= 3_place
 $(1)-pnr-views: $$(if $$(filter 6_final,$$($(1)_VIEWS_STAGE)),$(1)-pnr-final,$(1)-pnr-detail-place)
 	mkdir -p $$($(1)_WORK)/views
 	grep -v set_driving_cell $$($(1)_RESULTS)/2_floorplan.sdc > $$($(1)_WORK)/views/$(1)_views.sdc
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner \
 	    VIEWS_STAGE=$$($(1)_VIEWS_STAGE) VIEWS_SDC=$$($(1)_WORK)/views/$(1)_views.sdc VIEWS_DIR=$$($(1)_WORK)/views || exit 1; \
 	done

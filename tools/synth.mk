@@ -16,9 +16,11 @@ design_json = $(or $($(1)_DESIGN_JSON),designs/$(1).json)
 design_value = $(shell $(PYTHON) -c 'import functools, json, sys; value = functools.reduce(lambda node, key: (node or {}).get(key), sys.argv[2].split("."), json.load(open(sys.argv[1]))); value = [f"{k}={v}" for k, v in value.items()] if isinstance(value, dict) else value; print(" ".join(value) if isinstance(value, list) else value or "")' $(call design_json,$(1)) $(2))
 design_clocks = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' $(call design_json,$(1)))
 
+# Macros' Liberty (LEVEL_MACRO_SLOW_LIBS) comes after the kit's cells, since
+# gatesyn takes its time unit from the first library.
 define synth_rules
 $(BUILD)/synth/$(2)/$(1).v: $$(call design_value,$(1),files) $$(call design_value,$(1),flow.sdc) \
-		$(wildcard constraints/$(1)_*.sdc) tools/synth.tcl $$(call design_json,$(1))
+		$(wildcard constraints/$(1)_*.sdc) tools/synth.tcl $$(call design_json,$(1)) $$($(1)_MACRO_SLOW_LIBS)
 	mkdir -p $$(@D)
 	@echo "synthesis of $(1) into $$@"
 	@SYNTH_TOP=$$(call design_value,$(1),top) SYNTH_OUT=$$(@D) SYNTH_THREADS=$(THREADS) \
@@ -26,6 +28,6 @@ $(BUILD)/synth/$(2)/$(1).v: $$(call design_value,$(1),files) $$(call design_valu
 	SYNTH_SDC=$$(call design_value,$(1),flow.sdc) SYNTH_LIBS="$(SLOW_LIBS) $$($(1)_MACRO_SLOW_LIBS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  $(SYNTH_EXE) tools/synth.tcl > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
-	@grep -E "FLOW-04[0-2]" $$(@D)/synth.log
+	@grep -E "FLOW-04[0-6]|OUT-012" $$(@D)/synth.log
 	@$(PYTHON) scripts/slvt_share.py $$@ | tee $$(@D)/counts.txt; test $$$${PIPESTATUS[0]} -le 1
 endef
