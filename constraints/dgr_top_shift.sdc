@@ -45,12 +45,18 @@ set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max $port_delay $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
+# resets
+# In scan mode each reset port bypasses its synchronizer, whose flops then
+# feed nothing that is used, so removal at their asynchronous pins has no
+# meaning while the tester drives the resets.
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] -to [get_cells {u_reset_sync.u_first u_reset_sync.u_second u_cfg_reset_sync.u_first u_cfg_reset_sync.u_second}]
+
 # clk and cfg_clk crossings
 # register requests cross by a four-phase handshake with two-flop synchronizers and held data. The tester runs the clocks apart, so the crossing keeps a bound of one shift period.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # the synchronizers and held data make hold between the clocks meaningless
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-# acknowledge and read data return the same way, bounded alike
+# acknowledge and read data return through a two-flop synchronizer with the data held, bounded by one shift period
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-# no hold relation between the clocks
+# the acknowledge synchronizer and held read data make hold from clk to cfg_clk meaningless
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -1,21 +1,33 @@
-# Top: synthesis with the tiles as hardened cells (tools/top.mk), floorplan, placement and their checks.
-
 TOP := dgr_top
 TOP_BUILD := $(BUILD)/$(TOP)
 TOP_DEF := $(TOP_BUILD)/$(TOP)_placed.def
 TILE_VIEWS ?= $(BUILD)/dgr_tile/views
 
+# the tiles and SRAMs stay cells of their slow views
+dgr_top_MACRO_SLOW_LIBS := $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram_256x64.lib $(TILE_VIEWS)/dgr_tile_slow.lib
+$(eval $(call synth_rules,$(TOP),$(TOP),))
+
 dgr_top_FLOORPLAN_INPUTS := flow/dgr_top/config.mk flow/dgr_top/floorplan.py flow/dgr_top/macros.tcl \
-	flow/dgr_top/pins.tcl flow/dgr_top/pdn.tcl flow/dgr_top/pdn_check.tcl flow/dgr_top/scan_swap.tcl \
+	flow/dgr_top/pins.tcl flow/dgr_top/pdn.tcl flow/dgr_top/pdn_check.tcl flow/dgr_top/fastroute.tcl \
 	flow/common/scan_swap.tcl $(TILE_VIEWS)/dgr_tile.lef
 dgr_top_PLACE_INPUTS := flow/dgr_top/scan_stitch.tcl flow/common/scan_stitch.tcl
 dgr_top_REPORT_SDC := constraints/dgr_top_func.sdc
+dgr_top_CTS_INPUTS := flow/dgr_top/cts.mk flow/dgr_top/pre_cts.tcl flow/dgr_top/post_cts.tcl flow/common/post_cts.tcl \
+	constraints/dgr_top_common.sdc
+dgr_top_ROUTE_INPUTS := flow/dgr_top/route.mk flow/dgr_top/route_eco.tcl
+dgr_top_FINAL_INPUTS := flow/dgr_top/route.mk flow/dgr_top/final_report.tcl $(BUILD)/dgr_tile/results/6_final.gds
 $(eval $(call pnr_rules,$(TOP)))
 
 .PHONY: top-synth top-floorplan top-place top-early top-congestion top-picture
 top-synth: $(BUILD)/synth/$(TOP)/$(TOP).v
 top-floorplan: $(TOP)-pnr-floorplan
 top-place: $(TOP)-pnr-detail-place
+
+.PHONY: top-cts top-global-route top-route top-final
+top-cts: $(TOP)-pnr-cts
+top-global-route: $(TOP)-pnr-global-route
+top-route: $(TOP)-pnr-route
+top-final: $(TOP)-pnr-final
 
 top-early: top-place
 	signoff run signoff/$(TOP).toml -D tile_views=$(TILE_VIEWS) --early $(TOP_DEF)
@@ -24,7 +36,60 @@ top-early: top-place
 top-congestion: top-place
 	$(dgr_top_ORFS) run RUN_SCRIPT=$(ROOT)/flow/dgr_top/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
 
+TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef $(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	fakeram_256x128.lef fakeram_256x64.lef) $(TILE_VIEWS)/dgr_tile.lef
+
+.PHONY: top-routed-picture
+top-routed-picture: top-final
+	PICTURE_DEF=$(TOP_BUILD)/results/6_final.def PICTURE_PNG=$(TOP_BUILD)/$(TOP)_routed.png PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
+	PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS) -log $(TOP_BUILD)/logs/routed_picture.log flow/common/picture.tcl
+
 top-picture: top-place
 	PICTURE_DEF=$(TOP_DEF) PICTURE_PNG=$(TOP_BUILD)/$(TOP)_placed.png \
 	PICTURE_LEFS="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef $(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) fakeram_256x128.lef fakeram_256x64.lef) $(TILE_VIEWS)/dgr_tile.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS) -log $(TOP_BUILD)/logs/picture.log flow/dgr_top/picture.tcl
+
+# load on the channels and gaps after the flow's own global route
+.PHONY: top-crossings
+top-crossings: top-global-route
+	$(dgr_top_ORFS) run RUN_SCRIPT=$(ROOT)/flow/dgr_top/congestion.tcl RUN_LOG_NAME_STEM=5_crossings \
+	  CONGESTION_GUIDES=$(TOP_BUILD)/results/route.guide
+
+# Routed reports: flat timing of every mode, and the clock's insertion delay
+# and skew down to every flop, tiles included. Each corner and mode is a
+# session of its own (about five minutes), and the sessions run side by side.
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_SRAM_LIBS := $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram_256x64.lib
+TOP_FLAT = FLAT_TOP_NETLIST=$(TOP_BUILD)/results/6_final.v FLAT_TOP_SPEF=$(TOP_BUILD)/results/6_final.spef \
+	FLAT_TILE_NETLIST=$(BUILD)/dgr_tile/results/6_final.v FLAT_TILE_SPEF=$(BUILD)/dgr_tile/results/6_final.spef
+top_flat_libs = libs="$(SLOW_LIBS) $(TOP_SRAM_LIBS)"; [ $$corner = slow ] || libs="$(FAST_LIBS) $(TOP_SRAM_LIBS)"
+top_flat_wait = failed=0; for job in $$jobs; do wait $$job || failed=1; done; [ $$failed = 0 ]
+
+.PHONY: top-flat-timing top-insertion top-check
+top-flat-timing:
+	mkdir -p $(TOP_REPORTS) $(TOP_BUILD)/logs
+	jobs=""; for mode in func shift; do for corner in slow fast; do \
+	  $(top_flat_libs); \
+	  $(TOP_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_MODE=$$mode FLAT_SDC=constraints/$(TOP)_$$mode.sdc \
+	    FLAT_REPORT=$(TOP_REPORTS)/flat_$${mode}_$$corner.txt \
+	    sta -no_splash -exit scripts/flat_timing.tcl > $(TOP_BUILD)/logs/flat_$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; $(top_flat_wait) || { grep -h "^Error" $(TOP_BUILD)/logs/flat_*.log; exit 1; }
+	@printf '%-6s %-6s %9s %10s %9s %10s\n' mode corner setup setup_tns hold hold_tns
+	@cat $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_REPORTS)/flat_$(mode)_$(corner).txt))
+
+# the specification's 595 ps of insertion delay and 100 ps of skew
+top-insertion:
+	mkdir -p $(TOP_REPORTS) $(TOP_BUILD)/logs
+	jobs=""; for corner in slow fast; do \
+	  $(top_flat_libs); \
+	  $(TOP_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/$(TOP)_func.sdc \
+	    INSERTION_LIMIT=595 SKEW_LIMIT=100 FLAT_REPORT=$(TOP_REPORTS)/insertion_$$corner.txt \
+	    sta -no_splash -exit scripts/clock_insertion.tcl > $(TOP_BUILD)/logs/insertion_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; $(top_flat_wait) || { grep -h "^Error" $(TOP_BUILD)/logs/insertion_*.log; exit 1; }
+	@cat $(TOP_REPORTS)/insertion_slow.txt $(TOP_REPORTS)/insertion_fast.txt
+
+# channel widths and the SLVT share of the routed top
+top-check:
+	$(PYTHON) scripts/channels.py --def $(TOP_BUILD)/results/6_final.def --tile-lef $(TILE_VIEWS)/dgr_tile.lef \
+	  --sram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+	$(PYTHON) scripts/slvt_share.py $(TOP_BUILD)/results/6_final.v

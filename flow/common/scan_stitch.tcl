@@ -1,6 +1,5 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set core [$block getCoreArea]
 set buffer_master [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)]
 foreach mterm [$buffer_master getMTerms] {
   if {[$mterm getSigType] ne "SIGNAL"} continue
@@ -87,8 +86,19 @@ proc scan_output {block master in out bterm last} {
 set chains {}
 foreach {clock input output} $::env(SCAN_CHAINS) { dict lappend chains $clock [list $input $output] }
 
-set width [expr {[$core xMax] - [$core xMin]}]
-set height [expr {[$core yMax] - [$core yMin]}]
+# The serpentine covers the rows, not the core: at the top the rows fill
+# only the logic strip, and a chain laid over the whole core ended 370 um
+# from its output pin.
+set rows_box [[lindex [$block getRows] 0] getBBox]
+set area [list [$rows_box xMin] [$rows_box yMin] [$rows_box xMax] [$rows_box yMax]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set area [list [expr {min([lindex $area 0], [$box xMin])}] [expr {min([lindex $area 1], [$box yMin])}] \
+    [expr {max([lindex $area 2], [$box xMax])}] [expr {max([lindex $area 3], [$box yMax])}]]
+}
+lassign $area area_x0 area_y0 area_x1 area_y1
+set width [expr {$area_x1 - $area_x0}]
+set height [expr {$area_y1 - $area_y0}]
 foreach clock [dict keys $chains] {
   set ports [dict get $chains $clock]
   set count [llength $ports]
@@ -97,20 +107,24 @@ foreach clock [dict keys $chains] {
 
   set first [$block findBTerm [lindex $ports 0 0]]
   lassign [scan_pin_center $first] pin_x pin_y
-  set from_east [expr {$pin_x > ([$core xMin] + [$core xMax]) / 2}]
-  set from_north [expr {$pin_y > ([$core yMin] + [$core yMax]) / 2}]
+  set from_east [expr {$pin_x > ($area_x0 + $area_x1) / 2}]
+  set from_north [expr {$pin_y > ($area_y0 + $area_y1) / 2}]
 
   # The flops of a clock are shared evenly among its chains in the order of
   # a serpentine over vertical strips. It starts at the strip nearest the
   # first scan input and gives each chain an even number of strips, so each
   # chain ends on the edge where it began.
+  # The timer counts macros with setup checks (SRAMs, tiles) among the
+  # registers. They and the reset synchronizers' flops stay off the chains.
   set flops {}
   foreach cell [all_registers -clock $clock -edge_triggered] {
     set inst [$block findInst [get_full_name $cell]]
-    if {![string match SDF* [[$inst getMaster] getName]]} { error "scan_stitch: [$inst getName] is no scan flop" }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match DFFASRHQN* [$master getName]]} continue
+    if {![string match SDF* [$master getName]]} { error "scan_stitch: [$inst getName] is no scan flop" }
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$core yMin]}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - $area_x0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - $area_y0}]
     if {$from_east} { set x [expr {$width - $x}] }
     if {$from_north} { set y [expr {$height - $y}] }
     set strip [expr {min($strips - 1, int($x / $strip_width))}]

@@ -9,11 +9,18 @@ proc scan_twin {db name} {
 
 # SI stays open until the chains are stitched after global placement. A flop
 # without a scan twin stops the flow, since every flop must be on a chain.
+# The reset synchronizers' flops are the exception: they set and clear
+# asynchronously, have no scan twin, and are bypassed in scan mode.
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {![string match DFF* $name]} continue
+  if {[string match DFFASRHQN* $name]} {
+    incr kept
+    continue
+  }
   set twin [scan_twin $db $name]
   if {$twin eq "" || $twin eq "NULL"} { error "scan_swap: [$inst getName] ($name) has no scan twin" }
 
@@ -29,4 +36,4 @@ foreach inst [$block getInsts] {
   [$scan findITerm SE] connect $enable
   incr swapped
 }
-puts "scan_swap: $swapped flops replaced by scan flops"
+puts "scan_swap: $swapped flops replaced by scan flops, $kept reset synchronizer flops kept"

@@ -8,6 +8,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# typical, for the views alone
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # The platform assigns this list outright, so it is set with override.
 # DFFHQx4 has no scan twin, and the scan flops and clock gates come only

@@ -28,7 +28,7 @@ export TOP_FLOORPLAN = $(TOP_DIR)/floorplan.py
 export DIE_AREA = $(shell $(PYTHON_EXE) $(TOP_FLOORPLAN) die --tile-lef $(TILE_LEF) --platform-dir $(PLATFORM_DIR))
 export CORE_AREA = $(shell $(PYTHON_EXE) $(TOP_FLOORPLAN) core --tile-lef $(TILE_LEF) --platform-dir $(PLATFORM_DIR))
 export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/../common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 # the macros' halo is the SRAM halo of floorplan.py; the stock 10 um would take half of the strip's rows
 export MACRO_PLACE_HALO = 2.16 2.16
@@ -38,12 +38,25 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/pdn_check.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 
 # placement
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Slew and capacitance repair, here and in every later stage, aims 20% under
+# the limits. Sign-off's extraction read 369 ps at the slow corner, against
+# the 320 ps limit, on a BUFx2 of the scan_en tree that the flow had passed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # scan: the tiles' chains are joined in the RTL; chains 8 and 9 are the top's own
 export SCAN_ENABLE = scan_en
 export SCAN_CHAINS = clk scan_in[8] scan_out[8] cfg_clk scan_in[9] scan_out[9]
+
+# clock tree and the repairs after it
+include $(TOP_DIR)/cts.mk
+
+# routing, its ECO, the final report and the GDS
+include $(TOP_DIR)/route.mk

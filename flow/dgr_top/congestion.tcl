@@ -1,8 +1,16 @@
-read_db $::env(RESULTS_DIR)/3_place.odb
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
-set guides $::env(RESULTS_DIR)/3_congestion.guide
-write_guides $guides
+# guides of the flow's global route, or of a trial route of the placement
+if {[info exists ::env(CONGESTION_GUIDES)]} {
+  read_db $::env(RESULTS_DIR)/5_1_grt.odb
+  set guides $::env(CONGESTION_GUIDES)
+  set crossings_file $::env(REPORTS_DIR)/crossings_routed.txt
+} else {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+  set guides $::env(RESULTS_DIR)/3_congestion.guide
+  write_guides $guides
+  set crossings_file $::env(REPORTS_DIR)/crossings.txt
+}
 
 set floorplan [exec $::env(PYTHON_EXE) $::env(TOP_FLOORPLAN) tcl \
   --tile-lef $::env(TILE_LEF) --platform-dir $::env(PLATFORM_DIR)]
@@ -43,7 +51,7 @@ while {[gets $guide_file line] >= 0} {
 }
 close $guide_file
 
-set report [open $::env(REPORTS_DIR)/crossings.txt w]
+set report [open $crossings_file w]
 puts $report [format "%-16s %-5s %7s %7s %6s" crossing layer nets tracks use]
 dict for {name cut} $crossings {
   lassign $cut x y0 y1
@@ -60,4 +68,4 @@ dict for {name cut} $crossings {
   puts $report [format "%-16s %-5s %7d %7d %5.0f%%" $name all $total_nets $total_tracks [expr {100.0 * $total_nets / $total_tracks}]]
 }
 close $report
-puts [exec cat $::env(REPORTS_DIR)/crossings.txt]
+puts [exec cat $crossings_file]

@@ -135,7 +135,9 @@ def build(tile_lef, platform_dir):
     y_sg3 = EDGE_MARGIN_Y
     channel_c = (y_sg3 + tall_height + SRAM_HALO, y_sg3 + tall_height + SRAM_HALO + CHANNEL_LIMIT)
     y_sg2 = channel_c[1] + SRAM_HALO
-    y_sg1 = y_sg2 + tall_height
+    # sg1 stands a halo above sg2: abutted, the wire to sg1's lowest pin
+    # (rd_out[0], 48 nm above its edge) broke M4 spacing to sg2
+    y_sg1 = y_sg2 + tall_height + SRAM_HALO
     channel_a = (y_sg1 + tall_height + SRAM_HALO, y_sg1 + tall_height + SRAM_HALO + CHANNEL_LIMIT)
     y_sg0 = channel_a[1] + SRAM_HALO
     die_height = round_up(y_sg0 + tall_height + EDGE_MARGIN_Y, ROW_HEIGHT)

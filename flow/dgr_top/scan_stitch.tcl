@@ -1,36 +1,47 @@
-# The timer counts the SRAMs and tiles among the registers, since their
-# models have setup checks, and the reset synchronizers' flops have no scan
-# input. While the common stitch runs, the register query returns scan flops
-# only.
-rename ::all_registers ::all_registers_with_macros
-proc ::all_registers {args} {
-  set cells {}
-  foreach cell [::all_registers_with_macros {*}$args] {
-    if {[string match SDF* [get_property $cell ref_name]]} { lappend cells $cell }
-  }
-  return $cells
-}
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
-# The common stitch lays its serpentine over the core, which spans the whole
-# block, while the top's flops lie only in the logic strip. Over the full
-# core, chain 8 ended 370 um from its output pin, so the core is narrowed to
-# the rows while the stitch runs.
+# A chain must not end on the first stage of a synchronizer, whose output
+# would then also drive a port. Such a flop changes places with the one
+# before it.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set full_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-set rows_box [[lindex [$block getRows] 0] getBBox]
-set rows_extent [list [$rows_box xMin] [$rows_box yMin] [$rows_box xMax] [$rows_box yMax]]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set rows_extent [list [expr {min([lindex $rows_extent 0], [$box xMin])}] [expr {min([lindex $rows_extent 1], [$box yMin])}] \
-    [expr {max([lindex $rows_extent 2], [$box xMax])}] [expr {max([lindex $rows_extent 3], [$box yMax])}]]
-}
-$block setCoreArea [odb::new_Rect {*}$rows_extent]
 
-try {
-  source [file join [file dirname [info script]] .. common scan_stitch.tcl]
-} finally {
-  $block setCoreArea [odb::new_Rect {*}$full_core]
-  rename ::all_registers {}
-  rename ::all_registers_with_macros ::all_registers
+proc chain_flop_on {net pin} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq $pin && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+foreach {clock input output} $::env(SCAN_CHAINS) {
+  set port_net [[$block findBTerm $output] getNet]
+  set buffer_in ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isInputSignal]} { set buffer_in $pin }
+      }
+    }
+  }
+  if {$buffer_in eq ""} { error "scan_stitch: no buffer drives $output" }
+  set last [chain_flop_on [$buffer_in getNet] QN]
+  if {$last eq "" || ![string match *_sync.stage* [$last getName]]} continue
+
+  set last_si [$last findITerm SI]
+  set previous [chain_flop_on [$last_si getNet] QN]
+  if {$previous eq "" || [string match *_sync.stage* [$previous getName]]} {
+    error "scan_stitch: $output ends on [$last getName] and it cannot be moved"
+  }
+  set previous_si [$previous findITerm SI]
+  set before [$previous_si getNet]
+  set previous_out [[$previous findITerm QN] getNet]
+  set last_out [[$last findITerm QN] getNet]
+  $last_si disconnect
+  $previous_si disconnect
+  $buffer_in disconnect
+  $last_si connect $before
+  $previous_si connect $last_out
+  $buffer_in connect $previous_out
+  puts "scan_stitch: $output ends on [$previous getName], not on [$last getName]"
 }
