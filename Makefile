@@ -30,9 +30,9 @@ check: $(CHECK_STEPS)
 check-steps:
 	@echo $(CHECK_STEPS)
 
-# bench, lock and mutants of each level, as sign-off judges them
+# bench, lock, mutants and coverage of each level, as sign-off judges them
 function-tile function-top: function-%:
-	signoff run signoff/dgr_$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$*
+	signoff run signoff/dgr_$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function_$*
 
 # constraints of the top on its synthesized netlist, with the placed tile's views
 top-early-synth: tile-views $(BUILD)/synth/dgr_top/dgr_top.v

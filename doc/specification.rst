@@ -20,7 +20,7 @@ each setting are recorded with the first synthesis run in runs/). It is
 set in the package ``dgr_pkg`` and read by both levels.
 
 The sequencer broadcasts one pixel every pixel period of ``2 x CHANNELS``
-cycles, so a pass takes ``1,024 x 2 x CHANNELS`` cycles (8,192 at four
+cycles, so a pass takes ``1,024 x 2 x CHANNELS`` cycles (12,288 at six
 channels). In cycle ``j`` of a pixel period each tile multiplies the
 phasor of channel ``j / 2`` by polarizations ``2 (j mod 2)`` and
 ``2 (j mod 2) + 1``. Each tile therefore does two complex
@@ -436,14 +436,76 @@ M6, with their supply pins on M6. The top routes signals on M1 to M7
 (M7 is vertical, so the top has no horizontal layer over a tile) and
 carries power on M7 to M9.
 
-Size against the plan. At ``CHANNELS`` 6 the tile synthesizes to about
-11,400 cells and 2,000 um2, 42% of the planned 27,000 cells. With the
-height fixed by the SRAM stack, the tile comes out about 45 um wide
-instead of the planned 63 um, so the block is about 265 x 372 um rather
-than near-square. A square block would need either a tile far below the
-58% starting utilization or channels wider than 12 um, so the
-utilization and channel targets are kept and the aspect ratio is listed
-as open.
+Size against the plan. At ``CHANNELS`` 6 the tile synthesizes to 11,376
+cells and 1,995 um2, 42% of the planned 27,000 cells. With the height
+fixed by the SRAM stack (83.97 um, the largest row multiple not above the
+84 um macro), the tile is 44.226 um wide instead of the planned 63 um. The
+block is then 268.866 x 375.3 um (100,905 um2, aspect 1.40) rather than
+near-square. A square block would need either a tile far below the 58%
+starting utilization or channels wider than 12 um, so the utilization and
+channel targets are kept and the aspect ratio is listed as open.
+
+.. list-table:: Block outline
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivation
+   * - width
+     - 2 x 1.08 (edges) + 4 x 44.226 (tiles) + 4 x 6.588 (column channels)
+       + 63.44 (spine) = 268.866 um
+   * - height
+     - 2 x 2.16 (edges) + 4 x 84 (SRAMs) + 2 x 16.32 (gaps) + 2.16 (halo
+       between sg1 and sg2) = 375.3 um
+   * - column channels
+     - 210 tile pins, each on a vertical track of M3, M5 or M7, half of
+       them used: 6.588 um
+   * - spine
+     - 2 x 16.72 um of SRAM and a 30 um logic strip: 63.44 um
+
+Timing budgets
+--------------
+
+Every path is timed at the slow corner (SS, 0.63 V, 100 C) with 5% derates
+on cells and nets, early and late, 28 ps of setup and 8 ps of hold
+uncertainty, and hold also at the fast corner. Port budgets count from the
+mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Interface
+     - Outside the block
+     - Derivation
+   * - ``in_`` link
+     - 380 ps, both directions
+     - the specification's; ``in_ready`` comes from the skid buffer's
+       occupancy and every input goes straight to a register
+   * - ``out_`` link
+     - 470 ps, both directions
+     - the specification's; ``out_ready`` drives only the selects of the
+       three output registers
+   * - register port
+     - 2.25 ns on ``cfg_clk``
+     - the specification's
+   * - scan ports
+     - 40% of the period
+     - shift runs at 100 MHz
+   * - tile bus, ``bc_`` and ``rst_n`` in, ``res_data`` out
+     - 470 ps late, 20 ps early
+     - both ends are registers on ``clk``. The longest wire runs about 150
+       um from the spine to an outer tile and up to 80 um along the row,
+       about 345 ps repeated at the slow corner, plus 65 ps of
+       clock-to-output or setup, 430 ps with the derate. The earliest
+       arrival is a row register's own clock-to-output at the fast
+       corner, 21 ps with the early derate. The tile keeps
+       ``943 - 28 - 470 = 445`` ps for its port buffer and register.
+
+The clock crossings of the register port need no exception inside a
+clock. Between ``clk`` and ``cfg_clk`` the synchronizers' first stages
+and the held data are bounded by ``set_max_delay -ignore_clock_latency``
+and released from hold, each with its reason in the constraints.
 
 Clock distribution
 ------------------
@@ -468,3 +530,11 @@ planning assumption for chip integration to confirm. The static drop
 budget of 3% is split 1% inside a tile and 2% from the bumps to the tile
 pins, because the drops of the two levels add. SRAM power for the
 analysis is 3 mW per 256x128 and 1.5 mW per 256x64 macro.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. Both
+benches then covered more than 99% of the RTL's lines and branches. After
+the freeze an RTL change needs a reason from a report, a review or a
+failing test, and CI runs the coverage check on every landing.

@@ -69,3 +69,23 @@ tile abstract are estimates.
      - 0
      - 2,396 um2 of cells, 70.3% routed
      - ``dgr_tile/routing.rst`` (SIGNOFF PASS)
+   * - top placement, routed tile
+     - 5f292a0
+     - detailed placement, global route
+     - +50.3
+     - 0
+     -
+     - 0 (11 with stock settings)
+     -
+     - die 100,905 um2
+     - ``dgr_top/placement.rst``
+   * - top first full pass
+     - 5f292a0
+     - GDS, whole sign-off
+     - +52.3
+     - 0
+     - +0.4 (shift, fast)
+     - 0
+     - 0 beyond stock
+     - die 100,905 um2, cells 2,564 um2
+     - ``dgr_top/routing.rst`` (FAIL on clock slew only)

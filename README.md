@@ -9,29 +9,35 @@ pixel and channel and accumulate 32 complex products per cycle. The top
 holds seven SRAMs, the pass sequencer, the broadcast spine, result
 collection, both links and a register port on its own clock.
 
-![Placed top level](runs/dgr_top/placed.png)
+![Routed top level](runs/dgr_top/routed.png)
 
-The picture is the top after placement, with a stand-in tile abstract of
-the planned size (run `runs/dgr_top/floorplan.rst`).
+The picture is the routed top with its sixteen tiles (run
+`runs/dgr_top/routing.rst`).
 
-The design is **not signed off**. It has been taken through placement at
-both levels. Routing, the clock trees, sign-off runs and the hand-off views
-are open, and every known miss is listed in `signoff/pending`.
+The design is **not signed off**. The tile passes the whole sign-off run
+(SIGNOFF PASS). The top's whole run passed every check but `clocks`, on
+clock slew at the typical corner, and its fix (own clock buffers for the
+SRAMs) has been built but not yet signed off. Every known miss is listed in
+`signoff/pending`. The RTL is frozen (see the specification, section RTL
+freeze).
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | tile placed: WNS +12.2 ps; top placed (stand-in tile): WNS -13.7 ps | `runs/dgr_tile/placement.rst`, `runs/dgr_top/floorplan.rst` |
+| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps | tile +39.6 ps, top +52.3 ps (sign-off); flat +34.6 ps | `runs/dgr_tile/routing.rst`, `runs/dgr_top/routing.rst` |
+| Hold, slow and fast | no negative slack | tile +8.3 ps, top +0.4 ps (shift, fast); flat func +8.0 ps | same |
 | Throughput | at most 128 cycles per visibility | 105.2 (bench workload, CHANNELS 6) | top bench, run `test=workload` |
-| Tile size | about 27,000 cells | 11,376 cells at CHANNELS 6 (synthesis) | `runs/dgr_tile/synthesis.rst` |
-| Tile starting utilization | 58% | 57.97% | `runs/dgr_tile/placement.rst` |
-| SLVT share | at most 32% | tile 5.9% (placed) | `runs/dgr_tile/placement.rst` |
-| Plain channels between tiles | at most 12 um | 11.976 um (A, C), 8.184 um (between rows 1 and 2) | `runs/dgr_top/floorplan.rst` |
-| Block outline | near-square | not met with the real tile size (about 1.4:1) | see the specification, section Floorplan |
-| Insertion delay, skew | 595 ps, 100 ps | not measured yet | |
-| Static IR drop | 1% tile, 2% top | not measured yet | |
-| Sign-off | SIGNOFF PASS at both levels | not run yet | |
+| Insertion delay, clk pin to any flop | 595 ps | 320.4 ps slow, 213.3 ps fast | `runs/dgr_top/routing.rst` (before the SRAM buffer change) |
+| Skew in the compute domain | 100 ps | 67.5 ps slow, 55.3 ps fast | same |
+| SLVT share | at most 32% | tile 10.1%, top 2.3% | same |
+| Tile starting utilization | 58% | 57.98% | `runs/dgr_tile/outline.rst` |
+| Plain channels between tiles | at most 12 um | 11.94 um (A, C), 6.6 um, 6.588 um | `runs/dgr_top/placement.rst` |
+| Static IR drop | 1% tile, 2% top | tile 0.23%, top 0.87% VDD, 0.81% VSS | sign-off runs of each level |
+| Tile size | about 27,000 cells | 11,376 cells at CHANNELS 6 | `runs/dgr_tile/synthesis.rst` |
+| Block outline | near-square | 268.866 x 375.3 um, aspect 1.40 (not met) | specification, section Floorplan |
+| Clock slew at the typical corner | at most 60 ps | 62.4 ps on 66 pins (not met) | `runs/dgr_top/routing.rst` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS, top FAIL on `clocks` | `runs/signoff.csv` |
 
 ## Repository
 
@@ -60,8 +66,11 @@ equivalence tools named in `tools/README.rst`. Build output goes to
 | Command | What it does |
 | --- | --- |
 | `make test` | model tests, both benches on the RTL, the top bench at CHANNELS 2, 4 and 6 |
-| `make check` | what CI runs: `make test`, sign-off's lock, design, bench and mutant checks of both levels, the tile through placement with its floorplan, scan and SLVT checks, equivalence of the placed tile to the RTL, and early sign-off of both levels |
-| `make tile-detail-place`, `make top-place` | each level through detailed placement |
+| `make check` | what CI runs: `make test`, sign-off's lock, design, bench, mutant and coverage checks of both levels, the tile through placement with its floorplan, scan and SLVT checks, equivalence of the placed tile to the RTL, and early sign-off of both levels |
+| `make tile-final`, `make top-final` | each level to GDS |
+| `make scan-shift-tile`, `make xcheck` | the project's scan shift and four-state reset checks |
 
 CI runs `.ci/run`, which installs what it needs and runs each step of
-`make check`.
+`make check`. A `make signoff` target that rebuilds every level and runs
+the whole sign-off is not written yet; the whole runs so far were started
+by hand on the flow's results.
