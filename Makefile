@@ -3,6 +3,7 @@
 #   make test       model tests, both benches on RTL, CHANNELS regression
 #   make place      both levels through placement
 #   make signoff    every level from a clean checkout to GDS, then sign-off
+#   make views      hand-off views of the routed macro
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
@@ -37,3 +38,32 @@ function-tile function-top: function-%:
 # constraints of the top on its synthesized netlist, with the placed tile's views
 top-early-synth: tile-views $(BUILD)/synth/dgr_top/dgr_top.v
 	signoff run signoff/dgr_top.toml -D tile_views=$(BUILD)/dgr_tile/views --early $(BUILD)/synth/dgr_top/dgr_top.v --out $(BUILD)/signoff/early_top_synth
+
+# Every level from a clean checkout to GDS, the sign-off command on each, and
+# the checks that it does not make. Each step runs even when an earlier one
+# failed, and the last line counts the failures.
+SIGNOFF_STEPS := signoff-build signoff-tile signoff-top tile-check tile-reports top-flat-timing top-insertion top-check \
+	signoff-scan-tile signoff-scan-top xcheck
+
+.PHONY: signoff signoff-build signoff-tile signoff-top signoff-scan-tile signoff-scan-top
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+
+signoff-build: clean
+	$(MAKE) --no-print-directory tile-final tile-views tile-routed-picture top-final top-routed-picture views
+
+signoff-tile:
+	signoff run signoff/dgr_tile.toml -j $(THREADS) --record --out $(BUILD)/signoff/dgr_tile
+
+signoff-top:
+	signoff run signoff/dgr_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/dgr_top
+
+signoff-scan-tile:
+	$(MAKE) --no-print-directory scan-shift-tile SCAN_TILE_NETLIST=$(BUILD)/dgr_tile/results/6_final.v
+
+signoff-scan-top:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TILE_NETLIST=$(BUILD)/dgr_tile/results/6_final.v \
+	  SCAN_TOP_NETLIST=$(BUILD)/dgr_top/results/6_final.v

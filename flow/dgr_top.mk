@@ -16,6 +16,7 @@ dgr_top_CTS_INPUTS := flow/dgr_top/cts.mk flow/dgr_top/pre_cts.tcl flow/dgr_top/
 	constraints/dgr_top_common.sdc
 dgr_top_ROUTE_INPUTS := flow/dgr_top/route.mk flow/dgr_top/route_eco.tcl
 dgr_top_FINAL_INPUTS := flow/dgr_top/route.mk flow/dgr_top/final_report.tcl $(BUILD)/dgr_tile/results/6_final.gds
+dgr_top_VIEWS_STAGE := 6_final
 $(eval $(call pnr_rules,$(TOP)))
 
 .PHONY: top-synth top-floorplan top-place top-early top-congestion top-picture
@@ -88,8 +89,9 @@ top-insertion:
 	done; $(top_flat_wait) || { grep -h "^Error" $(TOP_BUILD)/logs/insertion_*.log; exit 1; }
 	@cat $(TOP_REPORTS)/insertion_slow.txt $(TOP_REPORTS)/insertion_fast.txt
 
-# channel widths and the SLVT share of the routed top
+# channel widths and the SLVT share of the routed top and tile
 top-check:
 	$(PYTHON) scripts/channels.py --def $(TOP_BUILD)/results/6_final.def --tile-lef $(TILE_VIEWS)/dgr_tile.lef \
 	  --sram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 	$(PYTHON) scripts/slvt_share.py $(TOP_BUILD)/results/6_final.v
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/dgr_tile/results/6_final.v

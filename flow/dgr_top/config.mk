@@ -9,6 +9,7 @@ TILE_VIEWS ?= $(TOP_ROOT)/build/dgr_tile/views
 export TILE_LEF ?= $(TILE_VIEWS)/dgr_tile.lef
 TILE_SLOW_LIB ?= $(TILE_VIEWS)/dgr_tile_slow.lib
 TILE_FAST_LIB ?= $(TILE_VIEWS)/dgr_tile_fast.lib
+TILE_TYP_LIB ?= $(TILE_VIEWS)/dgr_tile_typ.lib
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_SLOW_LIB)
@@ -19,6 +20,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_FAST_LIB)
+# typical, for the hand-off views alone
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_TYP_LIB)
 
 # The platform assigns this list outright, so it is set with override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
