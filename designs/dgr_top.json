@@ -64,7 +64,7 @@
   "model": "model/dgr_model.py",
   "macros": ["dgr_tile", "fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/dgr_top/config.mk", "sdc": ["constraints/dgr_top_func.sdc"]},
+  "flow": {"config": "flow/dgr_top/config.mk", "sdc": ["constraints/dgr_top_flow.sdc"]},
   "goal": {"figure": "bench_cycles_per_visibility", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -9,9 +9,10 @@ it must provide.
 Hand-off views
 --------------
 
-The views are built into ``build/`` by the flow (``make tile-final
-tile-views top-final``). A make target that gathers them in one folder is
-not written yet, and the top's own LEF and Liberty are not yet written.
+``make views`` builds both levels to GDS and gathers the views in
+``build/views/dgr_top`` and ``build/views/dgr_tile``, with a SHA256SUMS file
+over all of them. The tile's views are only needed for flat timing of the
+macro.
 
 .. list-table::
    :header-rows: 1
@@ -20,20 +21,27 @@ not written yet, and the top's own LEF and Liberty are not yet written.
    * - View
      - Contents
    * - GDS
-     - ``dgr_top`` with the tile GDS merged into its sixteen instances
+     - ``dgr_top.gds``, with the tile GDS merged into its sixteen instances.
+       The kit's SRAMs have no layout and stay empty cells.
    * - LEF
-     - abstract of ``dgr_top``: outline, pins, obstructions on M1 to M7,
-       supply pins on M9
+     - ``dgr_top.lef``, the abstract: outline, signal pins on M5,
+       obstructions on M1 to M9, supply pins ``VDD`` and ``VSS`` on the M9
+       straps
    * - Liberty
-     - timing view of ``dgr_top`` at the slow (SS, 0.63 V, 100 C) and fast
-       corners, each written in its own session from constraints without a
+     - ``dgr_top_slow.lib``, ``dgr_top_typ.lib`` and ``dgr_top_fast.lib``,
+       each written in a session with only its own corner loaded, from the
+       routed database with extracted parasitics and constraints without a
        driving cell
    * - Netlist
-     - the routed Verilog netlist of each level
+     - ``dgr_top.v``, the routed netlist, with the tiles and SRAMs as cells
    * - SPEF
-     - extracted parasitics of each level at each corner
+     - ``dgr_top.spef``, extracted from the routed database. The kit gives
+       one set of extraction rules, so one file serves every corner.
    * - SDC
-     - ``constraints/dgr_top_func.sdc`` and ``constraints/dgr_top_shift.sdc``
+     - ``dgr_top_func.sdc`` and ``dgr_top_shift.sdc``, the two modes'
+       constraints as read on the routed database. The port delays are
+       given against the mean clock arrival of the routed tree, written out
+       as a reference pin, so the files need nothing from this repository.
 
 Pins
 ----

@@ -441,9 +441,11 @@ cells and 1,995 um2, 42% of the planned 27,000 cells. With the height
 fixed by the SRAM stack (83.97 um, the largest row multiple not above the
 84 um macro), the tile is 44.226 um wide instead of the planned 63 um. The
 block is then 268.866 x 375.3 um (100,905 um2, aspect 1.40) rather than
-near-square. A square block would need either a tile far below the 58%
-starting utilization or channels wider than 12 um, so the utilization and
-channel targets are kept and the aspect ratio is listed as open.
+near-square. A near-square block is taken here as one whose long side is
+at most 1.1 times its short side, as the planned 370 x 390 um is. A square
+block would need either a tile far below the 58% starting utilization or
+channels wider than 12 um, so the utilization and channel targets are kept
+and the aspect ratio is listed as open.
 
 .. list-table:: Block outline
    :header-rows: 1

@@ -13,8 +13,8 @@ dgr_top_FLOORPLAN_INPUTS := flow/dgr_top/config.mk flow/dgr_top/floorplan.py flo
 dgr_top_PLACE_INPUTS := flow/dgr_top/scan_stitch.tcl flow/common/scan_stitch.tcl
 dgr_top_REPORT_SDC := constraints/dgr_top_func.sdc
 dgr_top_CTS_INPUTS := flow/dgr_top/cts.mk flow/dgr_top/pre_cts.tcl flow/dgr_top/post_cts.tcl flow/common/post_cts.tcl \
-	constraints/dgr_top_common.sdc
-dgr_top_ROUTE_INPUTS := flow/dgr_top/route.mk flow/dgr_top/route_eco.tcl
+	constraints/dgr_top_common.sdc constraints/dgr_top_flow.sdc
+dgr_top_ROUTE_INPUTS := flow/dgr_top/route.mk flow/dgr_top/route_eco.tcl constraints/dgr_top_func.sdc constraints/dgr_top_shift.sdc
 dgr_top_FINAL_INPUTS := flow/dgr_top/route.mk flow/dgr_top/final_report.tcl $(BUILD)/dgr_tile/results/6_final.gds
 dgr_top_VIEWS_STAGE := 6_final
 $(eval $(call pnr_rules,$(TOP)))
@@ -66,7 +66,7 @@ TOP_FLAT = FLAT_TOP_NETLIST=$(TOP_BUILD)/results/6_final.v FLAT_TOP_SPEF=$(TOP_B
 top_flat_libs = libs="$(SLOW_LIBS) $(TOP_SRAM_LIBS)"; [ $$corner = slow ] || libs="$(FAST_LIBS) $(TOP_SRAM_LIBS)"
 top_flat_wait = failed=0; for job in $$jobs; do wait $$job || failed=1; done; [ $$failed = 0 ]
 
-.PHONY: top-flat-timing top-insertion top-check
+.PHONY: top-flat-timing top-insertion top-check top-outline
 top-flat-timing:
 	mkdir -p $(TOP_REPORTS) $(TOP_BUILD)/logs
 	jobs=""; for mode in func shift; do for corner in slow fast; do \
@@ -95,3 +95,7 @@ top-check:
 	  --sram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 	$(PYTHON) scripts/slvt_share.py $(TOP_BUILD)/results/6_final.v
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/dgr_tile/results/6_final.v
+
+# a near-square block: the long side at most 1.1 times the short one
+top-outline:
+	$(PYTHON) scripts/outline.py --def $(TOP_BUILD)/results/6_final.def --aspect-limit 1.1

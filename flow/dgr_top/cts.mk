@@ -2,7 +2,7 @@
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
-export FLOW_CONSTRAINTS = $(TOP_ROOT)/constraints/dgr_top_common.sdc
+export FLOW_CONSTRAINTS = $(TOP_ROOT)/constraints/dgr_top_flow.sdc
 
 # SLVT buffers, as in the tile's own tree, so that the trunk and the tile's
 # tree move alike from the slow to the fast corner and the skew between the

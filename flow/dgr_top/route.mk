@@ -1,5 +1,8 @@
-# routing ECO on the routed database
+# hold ECO on the routed database, before fill
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_eco.tcl
+# the stage clears HOLD_SLACK_MARGIN, so the hook gets its own copy
+export ROUTE_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTE_ECO_SDC_DIR = $(TOP_ROOT)/constraints
 
 # final report and GDS: the tiles' own GDS is merged in, and the kit's SRAMs have none
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
