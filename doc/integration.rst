@@ -79,30 +79,35 @@ consumer can balance to it. Each tile contributes its own tree.
      - 10.5 ps
 
 These figures are from the tile's own run (``runs/dgr_tile/routing.rst``).
-In the block, flat timing of the first routed top (``runs/dgr_top/routing.rst``)
-gives these arrivals from the ``clk`` pin, tiles included:
+In the block, flat timing of the routed top and tiles
+(``runs/dgr_top/signoff.rst``, commit 46fa63a) gives these arrivals from
+the ``clk`` pin, late arrivals with the 5% derate:
 
-.. list-table:: Block insertion delay (first routed top)
+.. list-table:: Block insertion delay
    :header-rows: 1
 
    * - Group
      - Slow
      - Fast
    * - top registers
-     - 252.9 to 282.2 ps
-     - 157.9 to 186.9 ps
+     - 262.5 to 276.7 ps
+     - 171.9 to 180.7 ps
    * - SRAMs
-     - 271.4 to 290.7 ps
-     - 172.4 to 195.0 ps
+     - 278.2 to 287.0 ps
+     - 179.8 to 185.6 ps
    * - tile flops
-     - 277.5 to 320.4 ps
-     - 172.9 to 213.3 ps
+     - 313.5 to 336.2 ps
+     - 199.0 to 221.3 ps
    * - whole compute domain, skew
-     - 67.5 ps
-     - 55.3 ps
+     - 73.7 ps
+     - 49.4 ps
 
-The SRAM clock buffers were changed after this run, so these figures are
-to be measured again.
+``make top-insertion`` writes the same table for each of the sixteen tile
+instances at both corners.
+
+The port budgets of the constraints count from the mean clock arrival of
+the top's own registers (257 ps slow, 171 ps fast in the sign-off run of that commit). The
+hand-off constraints give it as a reference pin.
 
 Power
 -----

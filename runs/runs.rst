@@ -89,3 +89,23 @@ tile abstract are estimates.
      - 0 beyond stock
      - die 100,905 um2, cells 2,564 um2
      - ``dgr_top/routing.rst`` (FAIL on clock slew only)
+   * - tile, rebuilt from an empty build folder
+     - 6d3651d
+     - GDS, whole sign-off
+     - +39.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,396 um2 of cells
+     - ``dgr_top/signoff.rst`` (SIGNOFF PASS, same DEF as before)
+   * - top second pass, SRAM clock buffers, reset hold
+     - 46fa63a
+     - GDS, whole sign-off, flat timing
+     - +118.3 (flat +34.6)
+     - 0
+     - +10.8 (flat +8.0)
+     - 0
+     - 0 beyond stock
+     - die 100,905 um2, cells 2,553 um2
+     - ``dgr_top/signoff.rst`` (SIGNOFF PASS)

@@ -12,16 +12,16 @@ dgr_tile,synth_cells,11376
 dgr_tile,timed_endpoints,14848
 dgr_tile,wire_length_um,71829.6
 dgr_top,bench_cycles_per_visibility,105.19
-dgr_top,cell_area_um2,2564.24
+dgr_top,cell_area_um2,2552.81
 dgr_top,core_area_um2,9515.64
 dgr_top,die_area_um2,100905
 dgr_top,excepted_endpoints,612
 dgr_top,exceptions,17
-dgr_top,hold_slack_ns,0.000355
+dgr_top,hold_slack_ns,0.010798
 dgr_top,max_delays_ns,15.943
 dgr_top,period_ns,0.943
-dgr_top,power_mw,155.861
-dgr_top,setup_slack_ns,0.052266
+dgr_top,power_mw,155.896
+dgr_top,setup_slack_ns,0.118342
 dgr_top,synth_cells,10882
 dgr_top,timed_endpoints,21542
-dgr_top,wire_length_um,482706
+dgr_top,wire_length_um,484584

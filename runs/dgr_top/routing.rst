@@ -212,3 +212,4 @@ Not checked
 
 Sign-off of the final database (SRAM clock buffers), flat timing and
 insertion delay on it, and the typical-corner clock slew after the change.
+These were run in the second pass (``signoff.rst``).

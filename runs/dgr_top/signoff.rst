@@ -1,0 +1,163 @@
+Second pass of the top: clock slew, reset hold, sign-off
+========================================================
+
+.. image:: routed.png
+
+Both levels were built again from an empty build folder, the tile at
+commit 6d3651d and the top at 46fa63a (no input of the tile changed between
+them), the tile to GDS in one minute and the top in five. Both were signed
+off whole, the tile since the top counts each tile instance with the tile's own run.
+Both runs end in SIGNOFF PASS::
+
+    SIGNOFF PASS dgr_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS dgr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Clock slew
+----------
+
+The first pass failed ``clocks`` on leaf buffers that also drove an SRAM
+clock pin. With a buffer of its own for each SRAM (``post_cts.tcl``) the
+worst clock slew at the typical corner is 27.3 ps::
+
+    before  fail slew/func/TT: 62.371 ps (at most 60), u_broadcast.row_ctrl[27]$_DFF_P_/CLK; 66 of 3488 pins over
+    after   pass slew/func/TT: 27.28 ps (at most 60), u_broadcast.row_valid[7]$_DFF_P_/CLK; 0 of 3488 pins over
+
+Reset hold in shift mode
+------------------------
+
+The first whole run on the SRAM-buffer database then failed ``slack`` on
+one endpoint::
+
+    fail hold/shift/FF: -0.000233 ns (at least 0), rst_n to reset_pipe_n[0]$_DFF_P_/D; 1 of 10590 endpoints miss
+
+In shift mode ``scan_mode`` bypasses the reset synchronizer, so ``rst_n``
+reaches the first reset pipe register through one gate. The flow had timed
+the layout with the functional constraints, which false-path every hold
+check from the resets, so that path was never repaired. The flow now reads
+``constraints/dgr_top_flow.sdc``, the functional case analysis with the
+common constraints and no reset exception. The tree's repair then gives
+the path 49 ps of hold (estimated). The routing ECO
+(``flow/dgr_top/route_eco.tcl``) reads each mode's constraints on the routed
+tree and repairs any path under the 8 ps margin. In this run it found the
+worst hold at 11.1 ps in both modes and added no buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - This run
+   * - hold buffers, after the tree / after global route
+     - 1,190 / 405
+     - 928 / 244
+   * - setup, slow, func (sign-off, tiles by their Liberty)
+     - +52.3 ps
+     - +118.3 ps
+   * - hold, fast (sign-off)
+     - +0.4 ps (shift)
+     - +10.8 ps (both modes)
+   * - clock slew, typical
+     - 62.4 ps
+     - 27.3 ps
+   * - static IR drop, VDD / VSS
+     - 0.87% / 0.81%
+     - 0.87% / 0.78%
+   * - power, workload at the typical corner
+     - 155.9 mW
+     - 155.9 mW
+
+The setup figure leaves out the paths inside the tiles, which sign-off
+times through the tile's Liberty. Its worst path runs from ``out_ready`` to
+``u_link_out.word[193]``.
+
+Flat timing and clock tree
+--------------------------
+
+Flat timing of the routed top with every tile instance's netlist and
+parasitics (``make top-flat-timing``, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - func
+     - slow
+     - +34.6
+     - +15.4
+   * - func
+     - fast
+     - +221.5
+     - +8.0
+   * - shift
+     - slow
+     - +5,255.7
+     - +28.2
+   * - shift
+     - fast
+     - +5,622.4
+     - +8.8
+
+The worst setup path lies inside a tile (``u_tile_2_3`` to
+``u_tile_1_3/multiplier[0].cmul.real_sine[17]``), as in the tile's own run
+(+34.5 ps). In flat timing the port budgets count from the mean arrival of
+every register, tiles included (322 ps slow), while sign-off counts only
+the top's own (257 ps), so the port paths read 65 ps worse flat.
+
+Insertion delay and skew, from the ``clk`` pin to every flop of the compute
+domain, tiles included (``make top-insertion``, late arrivals with the 5%
+derate, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slow min / mean / max
+     - Fast min / mean / max
+   * - top registers (3,400)
+     - 262.5 / 269.9 / 276.7
+     - 171.9 / 176.4 / 180.7
+   * - SRAMs (7)
+     - 278.2 / 280.7 / 287.0
+     - 179.8 / 182.1 / 185.6
+   * - earliest tile
+     - 313.5 / 320.0 / 327.6 (u_tile_1_0)
+     - 199.0 / 205.2 / 209.5 (u_tile_2_2)
+   * - latest tile
+     - 322.0 / 328.6 / 336.2 (u_tile_3_1)
+     - 210.9 / 217.0 / 221.3 (u_tile_1_3)
+   * - compute domain
+     - insertion 336.2, skew 73.7
+     - insertion 221.3, skew 49.4
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through the routed netlists (``make signoff-scan-tile signoff-scan-top``)
+     - PASS, 10 chains, 62,188 flops, 0 wrong bits
+   * - four-state reset check (``make xcheck``)
+     - PASS at both levels
+   * - channels (``make top-check``)
+     - PASS, widest plain channel 11.94 um
+   * - SLVT share (``make top-check``)
+     - PASS, top 6.78%, tile 10.07% of cells
+   * - outline (``make top-outline``)
+     - FAIL, 268.866 x 375.3 um, aspect 1.396 against 1.1, listed in ``signoff/pending``
+   * - hand-off views (``make views``)
+     - written, GDS, LEF, three Liberty corners, netlist, SPEF and both modes' constraints
+
+Not checked
+-----------
+
+``make signoff`` as one command from an empty build folder was not run in
+this pass. Its steps were run one by one on the same commit, and the
+outline check fails in it, so it ends with a failure until that item is
+closed. The deck of the ``drc`` check ran on 206 of the die's 1,026
+windows, as sign-off draws them.
