@@ -74,8 +74,8 @@ top-flat-timing:
 	  $(TOP_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_MODE=$$mode FLAT_SDC=constraints/$(TOP)_$$mode.sdc \
 	    FLAT_REPORT=$(TOP_REPORTS)/flat_$${mode}_$$corner.txt \
 	    sta -no_splash -exit scripts/flat_timing.tcl > $(TOP_BUILD)/logs/flat_$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
-	done; done; $(top_flat_wait) || { grep -h "^Error" $(TOP_BUILD)/logs/flat_*.log; exit 1; }
-	@printf '%-6s %-6s %9s %10s %9s %10s\n' mode corner setup setup_tns hold hold_tns
+	done; done; $(top_flat_wait) || { cat $(TOP_REPORTS)/flat_*_*[wt].txt 2>/dev/null; grep -h "^Error" $(TOP_BUILD)/logs/flat_*.log; exit 1; }
+	@printf '%-6s %-6s %9s %10s %9s %10s  %s\n' mode corner setup setup_tns hold hold_tns verdict
 	@cat $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_REPORTS)/flat_$(mode)_$(corner).txt))
 
 # the specification's 595 ps of insertion delay and 100 ps of skew

@@ -10,7 +10,6 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)
+if {[llength [all_clocks]] == 0} { error "hand-off constraints: no clock in $::env(HANDOFF_MODE_SDC)" }
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 4 $::env(HANDOFF_SDC)
-
-if {[llength [all_clocks]] == 0} { error "hand-off constraints: no clock in $::env(HANDOFF_MODE_SDC)" }

@@ -153,6 +153,38 @@ Own checks
    * - hand-off views (``make views``)
      - written, GDS, LEF, three Liberty corners, netlist, SPEF and both modes' constraints
 
+Bad inputs
+----------
+
+Each of the top's own checks was run once on an input made wrong on
+purpose, and each failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Check
+     - Result
+   * - the routed DEF with row 0 moved 8 um north
+     - ``channels.py``
+     - FAIL, widest plain channel 19.94 um, exit 1
+   * - a 370 x 390 um die, then a DEF without ``DIEAREA``
+     - ``outline.py``
+     - PASS (aspect 1.054), then exit 2
+   * - functional constraints with 400 ps more setup uncertainty
+     - ``flat_timing.tcl``
+     - FAIL, setup -337.4 ps at the slow corner, exit 1
+   * - an insertion limit of 300 ps
+     - ``clock_insertion.tcl``
+     - FAIL, insertion 336.2 ps at the slow corner, exit 1
+   * - constraints without a clock
+     - ``handoff_sdc.tcl``
+     - error, no clock, no file written
+
+``flat_timing.tcl`` only printed its table before this pass. It now fails on
+any negative setup or hold slack, so ``make top-flat-timing`` and
+``make signoff`` stop on a flat miss.
+
 Not checked
 -----------
 
