@@ -209,8 +209,8 @@ Abutted SRAMs
 -------------
 
 In the first routed run ``u_sg1`` stood directly on ``u_sg2``. Detailed
-routing left one marker, and neither its own repair nor the routing ECO
-(``finish_route``) cleared it::
+routing left one marker, and neither its own repair nor a marker repair on
+the routed database cleared it::
 
     violation type: Metal Spacing
         srcs: net:_04469_ inst:u_sg2.u_macro

@@ -94,11 +94,11 @@ Global route ends with no overflow (see ``placement.rst`` for the layer
 adjustment and the crossings). Detailed routing ends with no marker::
 
     [INFO DRT-0199]   Number of violations = 0.
-    route_eco: 0 markers left
 
-The routing ECO (``flow/dgr_top/route_eco.tcl``, ``finish_route`` on the
-routed database before fill) is kept in the flow, although the marker it was
-written for needed a floorplan change.
+The routing ECO of this pass repaired router markers on the routed
+database before fill. It found none, and the marker it was written for had
+needed a floorplan change. The second pass replaced it with a hold ECO
+(``signoff.rst``).
 
 Repair
 ------
