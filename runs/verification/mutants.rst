@@ -180,7 +180,12 @@ The survivors of the last runs::
        pixel beat with every control bit clear and an index of 0. The
        broadcast puts zeros on its data, and a tile acts on a pixel beat
        only through ``pixel``, ``next``, ``next_new`` and ``last``, so it
-       ignores the beat.
+       ignores the beat. It breaks beat rule 1 at the tile pins. A monitor
+       of rules 1 and 4 at the pins of ``u_tile_0_0`` in the top bench made
+       every run fail on rule 1 with this mutant (at CHANNELS 2, 4 and 6)
+       and passed every run without it, but sign-off's design check refuses
+       a bench that reaches inside the design (``bench/inside``), so the
+       monitor is not kept.
    * - top
      - 110 (draw 1)
      - ``start`` stuck at 1 as the load condition of ``wterm_word`` and
@@ -210,11 +215,15 @@ The survivors of the last runs::
        its beat, and a drain reads entry i ``i + 2`` cycles after its own
        beat, so a drain beat 20 cycles after the last pixel still reads
        final sums. The words leave 4 cycles earlier, which nothing
-       specifies. An assertion of the beat rules at the tile bus would
-       catch it.
+       specifies. The monitor described for mutant 93 checks this spacing,
+       but in no run does the collector finish within ``4 x CHANNELS``
+       cycles of a held ``last`` pixel beat. The only held drain
+       (``backpressure``) comes about 5,600 cycles after it, so the
+       mutant passed every run with the monitor too.
 
 The half-cycle write of mutants 1 and 24 is a timing fault. It would show
 in timing as paths of the accumulator file that start or end at the
-falling edge. Mutant 96 needs the beat rules asserted in the RTL. The
-others change no output at the specified clocks or inside the top, and
+falling edge. Mutant 96 needs a run in which the collector finishes just
+after a held ``last`` pixel beat, and a check of the tile bus that the
+bench may not make. The others change no output at the specified clocks or inside the top, and
 sign-off's proof gives up on them after its time limit.
