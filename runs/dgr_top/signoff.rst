@@ -185,11 +185,24 @@ purpose, and each failed:
 any negative setup or hold slack, so ``make top-flat-timing`` and
 ``make signoff`` stop on a flat miss.
 
+One command from a clean clone
+------------------------------
+
+``make signoff THREADS=8`` was then run in a fresh clone of commit 80661eb
+(the same flow as 46fa63a) with an empty home folder. It took 65 minutes,
+rebuilt the same top DEF, and ended::
+
+    SIGNOFF PASS dgr_tile: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS dgr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    outline: FAIL: 268.866 x 375.300 um, 100,905 um2, aspect 1.396, limit 1.1
+    make signoff: failed: top-outline
+
+Every other step passed with the figures above. The clone had no copy of
+the locked limits beside it, so ``lock`` had nothing to compare there. It
+passed in the runs of the working copy.
+
 Not checked
 -----------
 
-``make signoff`` as one command from an empty build folder was not run in
-this pass. Its steps were run one by one on the same commit, and the
-outline check fails in it, so it ends with a failure until that item is
-closed. The deck of the ``drc`` check ran on 206 of the die's 1,026
-windows, as sign-off draws them.
+The deck of the ``drc`` check ran on 206 of the die's 1,026 windows, as
+sign-off draws them.

@@ -78,6 +78,6 @@ equivalence tools named in `tools/README.rst`. Build output goes to
 | `make scan-shift-tile`, `make xcheck` | the project's scan shift and four-state reset checks |
 
 CI runs `.ci/run`, which installs what it needs and runs each step of
-`make check`. `make signoff` runs outside CI, takes about an hour, and
+`make check`. `make signoff` runs outside CI, takes about an hour (65 minutes on 8 threads, run `runs/dgr_top/signoff.rst`), and
 prints the steps that failed; until the outline item is closed it ends
 with that failure.
