@@ -403,67 +403,136 @@ Floorplan
 The block is a central spine with two columns of four tiles on either
 side. Data enters from the north over the spine, flows through the SRAMs,
 the sequencer and the row registers to the tiles, and returns through the
-collector and the output buffer to the south edge.
+collector and the output buffer to the south edge. Lengths below are in
+um. The top's floorplan script (``flow/dgr_top/floorplan.py``) computes
+every figure from the tile's and the SRAMs' abstracts, and the tile's
+outline script takes its row height from the same script.
 
 Spine. Two SRAM columns face a central logic strip of 30 um that holds the
-top's own cells. The four subgrid macros stand in the west column,
-mirrored so that their pins (all on the macro's west edge, on M4) face
-east. The phase-increment table, the w-term table and the output buffer
-stand in the east column with their pins facing west. Each column is
-split by gaps of 12 um plus the macro halo in line with channels A and C:
-sg0 beside row 0, sg1 and sg2 beside rows 1 and 2, sg3 beside row 3, and
-on the east side the phase-increment table beside row 0, the w-term table
-beside rows 1 and 2, the output buffer beside row 3. The macros block M1
-to M4, and M5 and M7 are vertical, so a wire can cross a macro east to
-west only on M6. The gaps carry the outer tiles' buses on M2, M4 and M6.
+top's own cells. The macros' pins are all on one long edge, on M4, so the
+west column is mirrored and every pin faces the strip. The columns are
+balanced in height:
+
+.. list-table:: SRAM columns, north to south
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Column
+     - Macros
+     - Height with halos
+   * - west
+     - ``sg0``, ``sg1``, ``sg2``, w-term table
+     - 3 x 84 + 42 + 5 x 2.16 = 304.8
+   * - east
+     - ``sg3``, phase-increment table, output buffer
+     - 3 x 84 + 4 x 2.16 = 260.64
+
+The west column sets the block height, 304.83 um on the row grid. In the
+east column ``sg3`` stands level with ``sg0``, so both are read with the
+same wires, the output buffer stands at the south edge next to the
+``dgr_link_out`` logic and the ``out_`` pins, and the phase-increment
+table is centred between them. Between macros of one column there is
+one halo of 2.16 um, because a wire to a macro's lowest pin broke M4
+spacing to an abutted neighbour. The macros block M1 to M4, and M5 and M7
+are vertical, so a wire crosses a column east to west on M6 over the
+macros, or on M2, M4 and M6 where the east column leaves room between
+its macros.
 
 Tile rows. Rows 0 and 2 are flipped about the x axis and the east tiles
 are mirrored about the y axis, so the pin band of every tile faces the
 spine and lies at channel A (rows 0 and 1) or channel C (rows 2 and 3).
-Channels A and C are 12 um wide, the specification's limit for a plain
-channel. The SRAM stack fixes the tile height: rows 1 and 2 and the
-channel between them must fit beside sg1 and sg2 (168 um plus two
-halos), so a channel of at most 12 um needs a tile at least 80.2 um tall,
-and row 0 beside sg0 allows at most 88.3 um. The tile width then follows
-from its synthesized area at the 58% starting utilization. No logic is
-placed in any channel or gap.
+Channels A and C carry the outer tiles' buses and are 12 um, the
+specification's limit for a plain channel. Channel B, between rows 1 and
+2, carries no bus and takes what is left of the height, at least 4.32 um
+(two halos). The tile height is the largest that fits the block height
+with its core on the 0.27 um row grid::
 
-Tile. The outline is derived by ``flow/dgr_tile`` from the synthesized
-area. All pins lie in one band of the spine-facing (east) edge at its
-north end, in the tile's own orientation, with the clock pin in the
-middle of the band. Tiles route on M1 to M6 and carry their own grid to
-M6, with their supply pins on M6. The top routes signals on M1 to M7
-(M7 is vertical, so the top has no horizontal layer over a tile) and
-carries power on M7 to M9.
+    tile height <= (304.83 - 2 x 2.16 - 2 x 12 - 4.32) / 4 = 68.05
+    tile height  = 2 x 1.08 + 244 x 0.27 = 68.04
+    channel B    = 304.83 - 2 x 2.16 - 2 x 12 - 4 x 68.04 = 4.35
 
-Size against the plan. At ``CHANNELS`` 6 the tile synthesizes to 11,376
-cells and 1,995 um2, 42% of the planned 27,000 cells. With the height
-fixed by the SRAM stack (83.97 um, the largest row multiple not above the
-84 um macro), the tile is 44.226 um wide instead of the planned 63 um. The
-block is then 268.866 x 375.3 um (100,905 um2, aspect 1.40) rather than
-near-square. A near-square block is taken here as one whose long side is
-at most 1.1 times its short side, as the planned 370 x 390 um is. A square
-block would need either a tile far below the 58% starting utilization or
-channels wider than 12 um, so the utilization and channel targets are kept
-and the aspect ratio is listed as open.
+Tile width. The tile's core takes its synthesized area at the 58%
+starting utilization. At ``CHANNELS`` 6 synthesis gives 1,995.4 um2, so
+the core needs 3,440.3 um2, which on a 65.88 um core is 52.22 um, or
+52.272 um on the 0.054 um site grid. With its 1.08 um margins the tile is
+54.432 x 68.04 um (3,703.6 um2, against the die-area goal of 3,800 um2).
+The tile's aspect follows from the row height and is not held to the
+block's rule.
+
+Column channels. Every tile signal leaves its pin band on a vertical
+track of M3, M5 or M7 in the channel beside it. A tile has 210 signal
+pins, and at half of those tracks in use a channel is 6.588 um. The same
+width serves the channel between an inner tile and its SRAM column.
 
 .. list-table:: Block outline
    :header-rows: 1
-   :widths: 30 70
+   :widths: 25 75
 
    * - Item
      - Derivation
    * - width
-     - 2 x 1.08 (edges) + 4 x 44.226 (tiles) + 4 x 6.588 (column channels)
-       + 63.44 (spine) = 268.866 um
+     - 2 x 1.08 (edges) + 4 x 54.432 (tiles) + 4 x 6.588 (column channels)
+       + 2 x 16.72 (SRAM columns) + 30 (strip) = 309.68, 309.69 on the
+       site grid
    * - height
-     - 2 x 2.16 (edges) + 4 x 84 (SRAMs) + 2 x 16.32 (gaps) + 2.16 (halo
-       between sg1 and sg2) = 375.3 um
-   * - column channels
-     - 210 tile pins, each on a vertical track of M3, M5 or M7, half of
-       them used: 6.588 um
-   * - spine
-     - 2 x 16.72 um of SRAM and a 30 um logic strip: 63.44 um
+     - the west SRAM column, 304.8, 304.83 on the row grid
+   * - outline
+     - 309.69 x 304.83 um, 94,403 um2, aspect 1.016
+
+A near-square block is taken here as one whose long side is at most 1.1
+times its short side. The rule is the block's. The die-area goals are
+105,000 um2 for the block and 3,800 um2 for the tile.
+
+Crossings. Row pitch no longer matches the SRAM pitch, so the columns have
+no gaps in line with channels A and C, and the tile buses cross the
+columns on M6 over the macros. A row side's bus (the broadcast fields,
+``rst_n`` and ``scan_en``, shared by its two tiles) and each tile's own
+``bc_tile_id``, ``res_data`` and scan pins come to about 250 nets, so
+1,000 nets cross each column. The counts against the tracks are:
+
+.. list-table:: Crossing tracks
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Place
+     - Nets
+     - Tracks
+   * - one 84 um macro, M6 at 0.064 um
+     - up to 500 (rows 0 and 1, or 2 and 3, of one side)
+     - 1,312, about 1,050 after the stacked vias' M6 pads
+   * - west column, whole height
+     - 1,000
+     - about 3,670 on M6 over 294 um of macros
+   * - channel A or C, one side, 12 um
+     - about 420 (the outer tiles' share of two row sides)
+     - 311 on M2, 250 on M4, 187 on M6
+
+Each crossing lands in the channel between the inner tile and the SRAM
+column and reaches its pin band there, or goes on along channel A or C to
+the outer tile. No logic is placed in any channel, and rows exist only in
+the logic strip.
+
+Tile. All pins lie in one band of the spine-facing (east) edge at its
+north end, in the tile's own orientation, on every second M4 track, with
+the clock pin in the middle of the band. Tiles route on M1 to M6 and
+carry their own grid to M6, with their supply pins on M6. The top routes
+signals on M2 to M7 (M7 is vertical, so the top has no horizontal layer
+over a tile) and carries power on M7 to M9 over the tiles, with M1 and M2
+rails and M5 straps in the spine.
+
+Planned size. The statement of work estimates about 27,000 cells per tile
+and about 12,000 for the top. The first synthesis gave 8,815, 10,422 and
+11,376 tile cells at ``CHANNELS`` 2, 4 and 6, with every unit, the full
+accumulator file, result buffer and phasor table in. Only the accumulator
+file and the result buffer grow with ``CHANNELS``, so no legal setting
+comes near the estimate. The planned size was therefore corrected at that
+synthesis to the measured one: a tile of about 11,400 cells at
+``CHANNELS`` 6 and a top of about 11,000 of its own. Nothing is padded
+or cut to reach the estimate. The sign-off limit on cells is a ceiling at
+about twice each level's planned size (23,000 for the tile and 24,000 for
+the top), because synthesis settings alone can move a count by half.
+The placed cell count of the block, read from the routed databases, is
+given in the integration notes.
 
 Timing budgets
 --------------
@@ -516,22 +585,34 @@ The clock pin sits on the south edge under the spine. A trunk runs up the
 central strip with one tap per row and side, balanced so that inner and
 outer tiles, the spine's flops and the SRAMs see the same arrival. The
 insertion delay from ``clk`` to any flop is at most 595 ps at both
-corners. About 150 ps of it is spent inside a tile, whose clock pin sits
-in the middle of its pin band, and the rest in the top's trunk. Skew over
-the whole compute domain is at most 100 ps.
+corners, and skew over the whole compute domain is at most 100 ps.
+
+The tile's share is taken from its measured tree rather than from a
+fixed split. The clock pin sits in the middle of the pin band, about
+10 um from the tile's north corner, and the farthest flop of a 54 x 68 um
+tile is about 110 um of wire away, so the tile's tree is expected at 165
+to 200 ps at the slow corner. The trunk then has about 400 ps of the cap.
 
 Power
 -----
 
 The top's grid is M7 (vertical, landing on the tiles' M6 straps), M8 and
-M9. In the spine it also has M1 and M2 rails for the top's rows and M5
-straps onto the SRAMs' M4 supply stripes, and it has no M6 straps in the
-crossing gaps. The grid is fed on M9 from the chip's bump array, taken as
-one bump per rail every 50 um in both directions. This bump map is a
-planning assumption for chip integration to confirm. The static drop
-budget of 3% is split 1% inside a tile and 2% from the bumps to the tile
-pins, because the drops of the two levels add. SRAM power for the
-analysis is 3 mW per 256x128 and 1.5 mW per 256x64 macro.
+M9. In the logic strip it also has M1 and M2 rails for the top's rows
+and M5 and M6 straps. Over the SRAM columns it has M5 straps onto the
+macros' M4 supply stripes and no M6 straps, because the tile buses cross
+there on M6. Those M5 straps are fed from above, by stacked vias from M5
+to M8 at every M8 strap that crosses them, every 10.8 um. An 84 um
+M5 strap fed at one end only would drop about 4% at 3 mW per macro,
+twice the top's share. The stacked vias' M6 pads are counted against the
+crossing tracks in the floorplan.
+
+The grid is fed on M9 from the chip's bump array, taken as one bump per
+rail every 50 um in both directions. This bump map is a planning
+assumption for chip integration to confirm. The static drop budget of 3%
+is split 1% inside a tile and 2% from the bumps to the tile pins, because
+the drops of the two levels add. SRAM power for the analysis is 3 mW per
+256x128 and 1.5 mW per 256x64 macro. The top's drop is also reported at
+the SRAMs' supply pins, where the feed from above is weakest.
 
 RTL freeze
 ----------

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 54000
+cells = 23000
 
 [limits]
 ir_drop_pct = 1.0
@@ -20,3 +20,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 3800.0

@@ -69,3 +69,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_visibility"
 max = 128.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 105000.0
