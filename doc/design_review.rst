@@ -5,7 +5,10 @@ The plan was reviewed twice before the RTL was written, by readers who
 had only the requirements and the plan. Each finding below gives the case
 that failed, its severity, the change made to the plan, and the test or
 run that covers it. Findings DR-1 to DR-8 come from the first review and
-R2-1 to R2-6 from the second.
+R2-1 to R2-6 from the second. The floorplan was later revised to balance
+the SRAM columns and bring the block near to square. DR-9 to DR-12 come
+from a review of that revision in the plan, and R3 findings from a
+reading of its derivation in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +61,8 @@ R2-1 to R2-6 from the second.
        the spine.
      - high
      - Each SRAM column is split by gaps in line with channels A and C.
+       Superseded by the revised floorplan, whose buses cross over the
+       macros on M6 (DR-9).
      - Top floorplan and global route with its congestion map.
    * - DR-7
      - A grid of M7 to M9 alone could not reach the SRAMs or the spine's
@@ -120,3 +125,85 @@ R2-1 to R2-6 from the second.
      - Each pass takes the shift at its command and carries it to its
        drain.
      - Top bench, register run.
+   * - DR-9
+     - With no M6 straps over the SRAM columns, the M5 straps over a macro
+       could be fed only at their ends: about 324 ohm along an 84 um
+       strap, about 4% of drop at 3 mW per macro from one end, against
+       the top's 2%.
+     - high
+     - Stacked vias from M5 to M8 at every M8 strap crossing the M5
+       straps, every 10.8 um. Their M6 pads are counted against the
+       crossing tracks (about 1,050 of 1,312 left per macro).
+     - Top power grid: check_power_grid on each net after the grid is
+       built; sign-off IR drop of the top, and the drop at the SRAMs'
+       supply pins (``make top-ir-columns``); global route of the
+       crossing with its congestion map.
+   * - DR-10
+     - The tile's clock pin sits about 10 um from its corner, and the
+       farthest flop of a 54 x 68 um tile is about 110 um of wire away,
+       so the tile's tree is nearer 165 to 200 ps than the 150 ps of the
+       first split.
+     - medium
+     - The cap of 595 ps is kept, and the tile's share is taken from its
+       measured tree.
+     - Tile clock tree: insertion and spread of the routed tile at both
+       corners (``make tile-reports``); block insertion and skew at both
+       corners (``make top-insertion``).
+   * - DR-11
+     - The outline rule named no level, and the revised tile is 1.25 times
+       as tall as it is wide.
+     - low
+     - The near-square rule is the block's. The tile's aspect follows
+       from the row height.
+     - Outline check of the routed block (``make top-outline``).
+   * - DR-12
+     - The layers row gave the top's supply as M7 to M9, while the spine
+       also carries M1 and M2 rails and M5 straps, so a layer check
+       written from the row would fail.
+     - low
+     - The specification lists the spine's M1, M2 and M5 with M7 to M9.
+     - Floorplan check of the top's supply layers (``make top-floorplan-check``).
+   * - R3-1
+     - Tile rows placed at whole channel widths put the pins of rows 0, 1
+       and 2 between the top's M4 tracks (up to 0.024 um off), where no
+       wire on the track grid reaches them.
+     - high
+     - Each row is moved by less than one track toward its channel until
+       every pin is on a track; SRAMs stand on multiples of 0.048 um.
+       Channels A and C come to 11.976 um.
+     - Top floorplan script (stops when no origin puts the pins on
+       tracks); detailed route of the top with no unreached pin.
+   * - R3-2
+     - A tile tree of 200 ps and a trunk of about 400 ps reach 600 ps,
+       over the 595 ps cap, and the cap is judged with the late derate.
+     - medium
+     - The trunk is held to about 360 ps, and the cap is stated on late
+       arrivals with the derate.
+     - Block insertion and skew at both corners (``make top-insertion``).
+   * - R3-3
+     - The tile is sized at six channels, while the statement of work
+       plans four; at four the tile would be 53% full.
+     - medium
+     - No change. ``CHANNELS`` is 6 in this design, the legal setting
+       nearest the estimated size, and the tile is sized for it.
+     - Tile floorplan check (utilization within 1% of 58%).
+   * - R3-4
+     - The one-end drop of an M5 strap over a macro was given as 4%; with
+       seven or eight straps per net sharing 4.3 mA it is about 12%.
+     - low
+     - Figure corrected. The stacked vias every 10.8 um are kept.
+     - Top IR drop at the SRAMs' supply pins (``make top-ir-columns``).
+   * - R3-5
+     - The register port, its clock and reset and the scan ports had no
+       edge in the floorplan, so a pin-side check had no rule for them.
+     - low
+     - They are on the south edge over the strip, west of the ``out_``
+       link.
+     - Top floorplan check, pin edges (``make top-floorplan-check``).
+   * - R3-6
+     - The top's cell ceiling of 24,000 is not twice the 11,000 cells
+       planned for the top.
+     - low
+     - No change. The ceiling is twice the statement of work's estimate
+       of 12,000, and the top's count stands well under it.
+     - Sign-off cell count of the top.

@@ -451,6 +451,13 @@ with its core on the 0.27 um row grid::
     tile height  = 2 x 1.08 + 244 x 0.27 = 68.04
     channel B    = 304.83 - 2 x 2.16 - 2 x 12 - 4 x 68.04 = 4.35
 
+Each tile's pins must lie on the top's M4 tracks (0.012 + 0.048 n). The
+floorplan script therefore moves each tile row by less than one track
+toward its channel until every pin is on a track, in the row's own
+orientation. Rows 0 to 3 then stand at 234.624, 154.608, 82.176 and 2.16,
+channels A and C come to 11.976 um and channel B to 4.392 um. Every SRAM
+stands on a multiple of 0.048 um as well, so its pins are on tracks too.
+
 Tile width. The tile's core takes its synthesized area at the 58%
 starting utilization. At ``CHANNELS`` 6 synthesis gives 1,995.4 um2, so
 the core needs 3,440.3 um2, which on a 65.88 um core is 52.22 um, or
@@ -511,6 +518,13 @@ Each crossing lands in the channel between the inner tile and the SRAM
 column and reaches its pin band there, or goes on along channel A or C to
 the outer tile. No logic is placed in any channel, and rows exist only in
 the logic strip.
+
+Block pins. Every signal pin is on M5, over the logic strip. The ``in_``
+link is on the north edge. The south edge holds, west to east, the
+register port with ``cfg_clk`` and ``cfg_rst_n``, then the scan ports,
+``rst_n`` and ``clk``, then the ``out_`` link, which lands beside the
+output buffer. Each group takes a share of the strip's width in
+proportion to its pin count. The supply pins are the M9 straps.
 
 Tile. All pins lie in one band of the spine-facing (east) edge at its
 north end, in the tile's own orientation, on every second M4 track, with
@@ -585,13 +599,17 @@ The clock pin sits on the south edge under the spine. A trunk runs up the
 central strip with one tap per row and side, balanced so that inner and
 outer tiles, the spine's flops and the SRAMs see the same arrival. The
 insertion delay from ``clk`` to any flop is at most 595 ps at both
-corners, and skew over the whole compute domain is at most 100 ps.
+corners, and skew over the whole compute domain is at most 100 ps. Both
+are judged on late arrivals with the 5% derate, so the cap is 567 ps
+before derating.
 
 The tile's share is taken from its measured tree rather than from a
 fixed split. The clock pin sits in the middle of the pin band, about
 10 um from the tile's north corner, and the farthest flop of a 54 x 68 um
 tile is about 110 um of wire away, so the tile's tree is expected at 165
-to 200 ps at the slow corner. The trunk then has about 400 ps of the cap.
+to 200 ps at the slow corner. The trunk, whose longest branch runs about
+245 um up the strip and 105 um across to an outer tile, is then held to
+about 360 ps.
 
 Power
 -----
@@ -601,9 +619,11 @@ M9. In the logic strip it also has M1 and M2 rails for the top's rows
 and M5 and M6 straps. Over the SRAM columns it has M5 straps onto the
 macros' M4 supply stripes and no M6 straps, because the tile buses cross
 there on M6. Those M5 straps are fed from above, by stacked vias from M5
-to M8 at every M8 strap that crosses them, every 10.8 um. An 84 um
-M5 strap fed at one end only would drop about 4% at 3 mW per macro,
-twice the top's share. The stacked vias' M6 pads are counted against the
+to M8 at every M8 strap that crosses them, every 10.8 um. Each net has
+an M5 strap 0.12 um wide every 2.16 um, so seven or eight of them share a
+macro's 4.3 mA. Fed at one end only, an 84 um strap of about 324 ohm
+would drop about 90 mV (12%), against the top's share of 14 mV. Fed every
+10.8 um, it drops well under 1 mV. The stacked vias' M6 pads are counted against the
 crossing tracks in the floorplan.
 
 The grid is fed on M9 from the chip's bump array, taken as one bump per

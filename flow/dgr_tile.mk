@@ -15,8 +15,8 @@ dgr_tile_VIEWS_STAGE := 6_final
 $(eval $(call pnr_rules,$(TILE)))
 $(eval $(call lec_rules,$(TILE),$(TILE_BUILD)/$(TILE)_placed.v,scan_out,scan_en=0))
 
-# outline from the SRAM stack and the synthesized area
-$(TILE_BUILD)/outline.mk: flow/$(TILE)/outline.py $(BUILD)/synth/$(TILE)/$(TILE).v
+# outline from the block height and the synthesized area
+$(TILE_BUILD)/outline.mk: flow/$(TILE)/outline.py flow/dgr_top/floorplan.py $(BUILD)/synth/$(TILE)/$(TILE).v
 	mkdir -p $(@D)
 	$(PYTHON) flow/$(TILE)/outline.py --platform-dir $(FLOW_HOME)/platforms/asap7 \
 	  --synth-results $(BUILD)/synth/$(TILE)/results.txt > $@.new && mv $@.new $@

@@ -61,6 +61,7 @@ top-crossings: top-global-route
 # session of its own (about five minutes), and the sessions run side by side.
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_SRAM_LIBS := $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram_256x64.lib
+TOP_SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 TOP_FLAT = FLAT_TOP_NETLIST=$(TOP_BUILD)/results/6_final.v FLAT_TOP_SPEF=$(TOP_BUILD)/results/6_final.spef \
 	FLAT_TILE_NETLIST=$(BUILD)/dgr_tile/results/6_final.v FLAT_TILE_SPEF=$(BUILD)/dgr_tile/results/6_final.spef
 top_flat_libs = libs="$(SLOW_LIBS) $(TOP_SRAM_LIBS)"; [ $$corner = slow ] || libs="$(FAST_LIBS) $(TOP_SRAM_LIBS)"
@@ -99,3 +100,20 @@ top-check:
 # a near-square block: the long side at most 1.1 times the short one
 top-outline:
 	$(PYTHON) scripts/outline.py --def $(TOP_BUILD)/results/6_final.def --aspect-limit 1.1
+
+# macro slots, pin edges and supply layers of the floorplan
+.PHONY: top-floorplan-check
+top-floorplan-check: top-floorplan
+	$(dgr_top_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/floorplan_def.tcl RUN_LOG_NAME_STEM=2_floorplan_def
+	$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_BUILD)/$(TOP)_floorplan.def --config flow/$(TOP)/config.mk
+
+# load of M6 per global-route cell, where the tile buses cross the SRAM columns
+.PHONY: top-congestion-map
+top-congestion-map: top-global-route
+	$(PYTHON_EXE) scripts/congestion_map.py --guides $(TOP_BUILD)/results/route.guide --def $(TOP_DEF) \
+	  --lef $(TILE_VIEWS)/dgr_tile.lef $(TOP_SRAM_LEFS) --layer M6 --png $(TOP_BUILD)/$(TOP)_congestion_m6.png
+
+# static drop at the SRAMs' supply pins, from the top's sign-off run
+.PHONY: top-ir-columns
+top-ir-columns:
+	$(PYTHON) scripts/ir_columns.py --ir-dir $(BUILD)/signoff/$(TOP)/ir --limit-pct 2.0

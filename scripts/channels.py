@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Measures the channels between the placed tiles of the top and the gaps in the SRAM columns, from a DEF and the abstracts."""
+"""Measures the channels between the placed tiles of the top, and between the tiles and the spine, from a DEF and the abstracts."""
 
 import argparse
 import re
@@ -24,8 +24,6 @@ def main():
     parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--sram-lef", nargs="+", required=True)
     parser.add_argument("--limit", type=float, default=12.0, help="widest plain channel between tiles, um")
-    parser.add_argument("--gap", type=float, default=12.0, help="least clear gap in an SRAM column, halos aside, um")
-    parser.add_argument("--halo", type=float, default=2.16, help="SRAM halo, um")
     args = parser.parse_args()
 
     try:
@@ -67,29 +65,12 @@ def main():
     for row in range(4):
         columns.append((f"row {row}, column 1 to spine", spine_west - (tiles[(row, 1)][0] + tile_width)))
         columns.append((f"row {row}, spine to column 2", tiles[(row, 2)][0] - spine_east))
-    gaps = []
-    by_column = {}
-    for x, y, master, name in srams:
-        by_column.setdefault(x, []).append((y, master, name))
-    for x, stack in sorted(by_column.items()):
-        stack.sort()
-        for (y0, master0, name0), (y1, _, name1) in zip(stack, stack[1:]):
-            clear = y1 - (y0 + sram_sizes[master0][1]) - 2 * args.halo
-            gaps.append((f"{name0} to {name1}", clear))
-
     failed = 0
     print(f"{'channel':<28} {'width um':>9}")
     for label, width in rows + columns:
         verdict = "" if width <= args.limit + 1e-6 else "  over the limit"
         failed += bool(verdict)
         print(f"{label:<28} {width:9.3f}{verdict}")
-    print(f"{'SRAM column gap':<40} {'clear um':>9}")
-    for label, clear in gaps:
-        if clear < 1.0:
-            continue
-        verdict = "" if clear >= args.gap - 1e-6 else "  under the least gap"
-        failed += bool(verdict)
-        print(f"{label:<40} {clear:9.3f}{verdict}")
     widest = max(width for _, width in rows + columns)
     print(f"channels: {'PASS' if not failed else 'FAIL'}: widest plain channel {widest:.3f} um, limit {args.limit:g} um")
     return 1 if failed else 0

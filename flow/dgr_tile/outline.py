@@ -7,12 +7,10 @@ import os
 import re
 import sys
 
-NM = 1000
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "dgr_top"))
+import floorplan  # noqa: E402
 
-# must match the top's floorplan
-SRAM_MASTER = "fakeram_256x128"
-SRAM_HALO = 2160
-CHANNEL_LIMIT = 12000
+NM = 1000
 
 SITE_NAME = "asap7sc7p5t"
 CORE_MARGIN = 1080
@@ -45,23 +43,16 @@ def read_area(path):
 
 
 def derive(platform_dir, synth_results, utilization):
-    _, sram_height = read_size(os.path.join(platform_dir, "lef", SRAM_MASTER + ".lef"), "MACRO", SRAM_MASTER)
     cell_lef = os.path.join(platform_dir, "lef", "asap7sc7p5t_28_R_1x_220121a.lef")
     site_width, row_height = read_size(cell_lef, "SITE", SITE_NAME)
     area = read_area(synth_results)
 
-    # Rows 1 and 2 with the channel between them fit beside sg1 and sg2, and
-    # row 0 fits beside sg0 between the halos.
-    lowest = (2 * sram_height + 2 * SRAM_HALO - CHANNEL_LIMIT) / 2
-    highest = sram_height + 2 * SRAM_HALO
-
-    # Stay on the row grid at or just below the macro, so that a tile row
-    # spans no more than the macro beside it.
-    height = (sram_height // row_height) * row_height
-    if height < lowest:
-        height = math.ceil(lowest / row_height) * row_height
-    if not lowest <= height <= highest:
-        raise Unreadable("no height on the row grid between %.3f and %.3f um" % (lowest / NM, highest / NM))
+    # The block height is set by the west SRAM column, and four tile rows
+    # share it with channels A, B and C. The core stays on the row grid.
+    highest = floorplan.tile_height_limit(platform_dir)
+    height = 2 * CORE_MARGIN + (highest - 2 * CORE_MARGIN) // row_height * row_height
+    if height <= 2 * CORE_MARGIN:
+        raise Unreadable("no tile height on the row grid under %.3f um" % (highest / NM))
 
     core_height = height - 2 * CORE_MARGIN
     if core_height % row_height:
@@ -73,11 +64,9 @@ def derive(platform_dir, synth_results, utilization):
     return {
         "die": (0, 0, width, height),
         "core": (CORE_MARGIN, CORE_MARGIN, width - CORE_MARGIN, height - CORE_MARGIN),
-        "range": (lowest, highest),
-        "sram_height": sram_height,
+        "highest": highest,
         "area": area,
         "utilization": 100.0 * area * NM * NM / (core_width * core_height),
-        "channel_b": 2 * sram_height + 2 * SRAM_HALO - 2 * height,
     }
 
 
@@ -98,9 +87,7 @@ def main():
         return 1
 
     die, core = outline["die"], outline["core"]
-    print("# tile height %s um (allowed %s um, SRAM %s um), channel between rows 1 and 2 %s um"
-          % (microns([die[3]]), microns(outline["range"]).replace(" ", " to "),
-             microns([outline["sram_height"]]), microns([outline["channel_b"]])))
+    print("# tile height %s um, at most %s um in the block's height" % (microns([die[3]]), microns([outline["highest"]])))
     print("# synthesized %.1f um2 is %.2f%% of the core" % (outline["area"], outline["utilization"]))
     print("export DIE_AREA = %s" % microns(die))
     print("export CORE_AREA = %s" % microns(core))

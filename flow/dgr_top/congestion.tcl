@@ -17,22 +17,26 @@ set floorplan [exec $::env(PYTHON_EXE) $::env(TOP_FLOORPLAN) tcl \
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-set layers {M2 M4 M6}
 
-# cut lines: x in the middle of a column of macros, y over the crossing
+# cut lines: x in the middle of an inner tile along channels A and C, and in
+# the middle of a SRAM column across each macro, where only M6 runs east-west
 lassign [dict get $floorplan tile_size] tile_width tile_height
 set crossings {}
 dict for {name box} [dict get $floorplan keepouts] {
-  if {![regexp {^(channel|gap)_([ac])_(west|east)$} $name -> kind channel side]} continue
+  if {![regexp {^channel_([ac])_(west|east)$} $name -> channel side]} continue
   lassign $box x0 y0 x1 y1
-  if {$kind eq "channel"} {
-    set inner [dict get $floorplan tiles [format u_tile_%d_%d [expr {$channel eq "a" ? 1 : 3}] [expr {$side eq "west" ? 1 : 2}]]]
-    set x [expr {[lindex $inner 0] + $tile_width / 2}]
-  } else {
-    set x [expr {($x0 + $x1) / 2}]
-  }
-  dict set crossings $name [list [expr {round($x * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  set inner [dict get $floorplan tiles [format u_tile_%d_%d [expr {$channel eq "a" ? 1 : 3}] [expr {$side eq "west" ? 1 : 2}]]]
+  set x [expr {[lindex $inner 0] + $tile_width / 2}]
+  dict set crossings $name [list [expr {round($x * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($y1 * $dbu)}] {M2 M4 M6}]
 }
+dict for {name place} [dict get $floorplan srams] {
+  lassign $place x y
+  set master [[$block findInst $name.u_macro] getMaster]
+  set x [expr {round($x * $dbu) + [$master getWidth] / 2}]
+  set y [expr {round($y * $dbu)}]
+  dict set crossings over_$name [list $x $y [expr {$y + [$master getHeight]}] {M6}]
+}
+set layers {M2 M4 M6}
 
 # nets whose guide on an east-west layer spans a cut line, against that layer's tracks in the crossing
 set crossed {}
@@ -45,7 +49,8 @@ while {[gets $guide_file line] >= 0} {
   lassign $words gx0 gy0 gx1 gy1 layer
   if {$layer ni $layers} continue
   dict for {name cut} $crossings {
-    lassign $cut x y0 y1
+    lassign $cut x y0 y1 cut_layers
+    if {$layer ni $cut_layers} continue
     if {$gx0 < $x && $gx1 > $x && $gy1 > $y0 && $gy0 < $y1} { dict set crossed $name $layer $net 1 }
   }
 }
@@ -54,10 +59,10 @@ close $guide_file
 set report [open $crossings_file w]
 puts $report [format "%-16s %-5s %7s %7s %6s" crossing layer nets tracks use]
 dict for {name cut} $crossings {
-  lassign $cut x y0 y1
+  lassign $cut x y0 y1 cut_layers
   set total_nets 0
   set total_tracks 0
-  foreach layer $layers {
+  foreach layer $cut_layers {
     set grid [$block findTrackGrid [$tech findLayer $layer]]
     set tracks [llength [lmap y [$grid getGridY] { if {$y > $y0 && $y < $y1} { set y } else continue }]]
     set nets [expr {[dict exists $crossed $name $layer] ? [dict size [dict get $crossed $name $layer]] : 0}]

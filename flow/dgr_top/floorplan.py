@@ -15,6 +15,8 @@ ROW_HEIGHT = 270
 
 # channels and margins
 CHANNEL_LIMIT = 12000
+# channel B carries no bus, so it only has to hold the halos of two tiles
+CHANNEL_B_LEAST = 4320
 STRIP_WIDTH = 30000
 EDGE_MARGIN_X = 1080
 # multiples of the row height and the M4 pitch, so that every SRAM pin lands on a track
@@ -104,15 +106,36 @@ def align_tile(nominal, direction, orientation, height, pins, tracks):
              "keep them on one horizontal layer" % orientation)
 
 
-def build(tile_lef, platform_dir):
-    tile_width, tile_height, tile_pins = read_macro(tile_lef, "dgr_tile")
+def column_stack(platform_dir):
+    """Heights of the SRAM macros, and the block height that the west column sets."""
     ram_size = {}
     for master in sorted(set(SRAM_MASTER.values())):
         width, height, _ = read_macro(os.path.join(platform_dir, "lef", master + ".lef"), master)
         ram_size[master] = (width, height)
+    tall_height = ram_size["fakeram_256x128"][1]
+    short_height = ram_size["fakeram_256x64"][1]
+    west = EDGE_MARGIN_Y + 3 * (tall_height + SRAM_HALO) + short_height + EDGE_MARGIN_Y
+    east = EDGE_MARGIN_Y + 3 * tall_height + 2 * SRAM_HALO + EDGE_MARGIN_Y
+    if east > west:
+        sys.exit("floorplan: the east SRAM column is taller than the west one")
+    return ram_size, round_up(west, ROW_HEIGHT)
+
+
+def tile_height_limit(platform_dir):
+    """Tallest tile that four rows, channels A and C at the limit and the least channel B allow."""
+    _, die_height = column_stack(platform_dir)
+    return (die_height - 2 * EDGE_MARGIN_Y - 2 * CHANNEL_LIMIT - CHANNEL_B_LEAST) // 4
+
+
+def build(tile_lef, platform_dir):
+    tile_width, tile_height, tile_pins = read_macro(tile_lef, "dgr_tile")
+    ram_size, die_height = column_stack(platform_dir)
     tracks = read_tracks(os.path.join(platform_dir, "openRoad", "make_tracks.tcl"))
     tall_width, tall_height = ram_size["fakeram_256x128"]
     short_height = ram_size["fakeram_256x64"][1]
+    if tile_height > tile_height_limit(platform_dir):
+        sys.exit("floorplan: the tile is %.3f um tall, more than the %.3f um that the block height allows"
+                 % (tile_height / NM, tile_height_limit(platform_dir) / NM))
 
     # column channels: every tile signal needs a vertical track on M3, M5 or M7 next to its pin band
     signal_pins = len({name for name, *_ in tile_pins})
@@ -131,16 +154,23 @@ def build(tile_lef, platform_dir):
     x_outer_east = x_inner_east + tile_width + column_channel
     die_width = round_up(x_outer_east + tile_width + EDGE_MARGIN_X, SITE_WIDTH)
 
-    # y, south to north: the west SRAM column sets the height, with gaps in line with channels C and A
-    y_sg3 = EDGE_MARGIN_Y
-    channel_c = (y_sg3 + tall_height + SRAM_HALO, y_sg3 + tall_height + SRAM_HALO + CHANNEL_LIMIT)
-    y_sg2 = channel_c[1] + SRAM_HALO
-    # sg1 stands a halo above sg2: abutted, the wire to sg1's lowest pin
-    # (rd_out[0], 48 nm above its edge) broke M4 spacing to sg2
+    # y, south to north. West column: the w-term table, sg2, sg1 and sg0, a
+    # halo apart, since abutted, the wire to a macro's lowest pin (rd_out[0],
+    # 48 nm above its edge) broke M4 spacing to the macro below.
+    y_wterm = EDGE_MARGIN_Y
+    y_sg2 = y_wterm + short_height + SRAM_HALO
     y_sg1 = y_sg2 + tall_height + SRAM_HALO
-    channel_a = (y_sg1 + tall_height + SRAM_HALO, y_sg1 + tall_height + SRAM_HALO + CHANNEL_LIMIT)
-    y_sg0 = channel_a[1] + SRAM_HALO
-    die_height = round_up(y_sg0 + tall_height + EDGE_MARGIN_Y, ROW_HEIGHT)
+    y_sg0 = y_sg1 + tall_height + SRAM_HALO
+
+    # east column: sg3 level with sg0, the output buffer at the south edge
+    # beside the output link, the phase-increment table halfway between
+    y_sg3 = y_sg0
+    y_out = EDGE_MARGIN_Y
+    y_phase = round_down((y_out + tall_height + y_sg3) // 2 - tall_height // 2, 48)
+
+    # tile rows from both edges, channels A and C at the limit, channel B the rest
+    channel_c = (EDGE_MARGIN_Y + tile_height, EDGE_MARGIN_Y + tile_height + CHANNEL_LIMIT)
+    channel_a = (die_height - EDGE_MARGIN_Y - tile_height - CHANNEL_LIMIT, die_height - EDGE_MARGIN_Y - tile_height)
 
     # tile rows: rows 0 and 2 flipped so that every pin band faces channel A or C
     row_orientation = {0: "MX", 1: "R0", 2: "MX", 3: "R0"}
@@ -161,22 +191,21 @@ def build(tile_lef, platform_dir):
             tiles["u_tile_%d_%d" % (row, column)] = (column_x[column], row_y[row], orientation)
 
     # SRAMs: west column mirrored so that all pins face the strip
-    middle_b = (row_y[1] + row_y[2] + tile_height) // 2
     srams = {
         "u_sg0": (x_sram_west, y_sg0, "MY"),
         "u_sg1": (x_sram_west, y_sg1, "MY"),
         "u_sg2": (x_sram_west, y_sg2, "MY"),
-        "u_sg3": (x_sram_west, y_sg3, "MY"),
-        "u_phase_table": (x_sram_east, y_sg0, "R0"),
-        "u_wterm_table": (x_sram_east, round_down(middle_b - short_height // 2, 48), "R0"),
-        "u_out_buffer": (x_sram_east, y_sg3, "R0"),
+        "u_wterm_table": (x_sram_west, y_wterm, "MY"),
+        "u_sg3": (x_sram_east, y_sg3, "R0"),
+        "u_phase_table": (x_sram_east, y_phase, "R0"),
+        "u_out_buffer": (x_sram_east, y_out, "R0"),
     }
 
     # rows only in the strip, clear of the SRAM halo
     rows = (round_up(strip_west + SRAM_HALO - EDGE_MARGIN_X, SITE_WIDTH) + EDGE_MARGIN_X,
             round_down(strip_east - SRAM_HALO - EDGE_MARGIN_X, SITE_WIDTH) + EDGE_MARGIN_X)
 
-    # keep-outs for cells: every channel and each SRAM column gap
+    # keep-outs for cells: every channel
     spine = (x_sram_west, x_sram_east + tall_width)
     west = (EDGE_MARGIN_X, x_sram_west)
     east = (spine[1], die_width - EDGE_MARGIN_X)
@@ -190,20 +219,27 @@ def build(tile_lef, platform_dir):
         "channel_c_east": (east[0], actual_c[0], east[1], actual_c[1]),
         "channel_b_west": (west[0], channel_b[0], west[1], channel_b[1]),
         "channel_b_east": (east[0], channel_b[0], east[1], channel_b[1]),
-        "gap_a_west": (x_sram_west, channel_a[0] - SRAM_HALO, strip_west, channel_a[1] + SRAM_HALO),
-        "gap_a_east": (x_sram_east, channel_a[0] - SRAM_HALO, spine[1], channel_a[1] + SRAM_HALO),
-        "gap_c_west": (x_sram_west, channel_c[0] - SRAM_HALO, strip_west, channel_c[1] + SRAM_HALO),
-        "gap_c_east": (x_sram_east, channel_c[0] - SRAM_HALO, spine[1], channel_c[1] + SRAM_HALO),
         "column_west": (x_outer_west + tile_width, 0, x_inner_west, die_height),
         "column_east": (x_inner_east + tile_width, 0, x_outer_east, die_height),
         "spine_edge_west": (x_inner_west + tile_width, 0, x_sram_west, die_height),
         "spine_edge_east": (spine[1], 0, x_inner_east, die_height),
     }
 
-    # crossing bands, kept free of supply straps on the east-west layer
-    bands = {
-        "gap_a": (channel_a[0] - SRAM_HALO, channel_a[1] + SRAM_HALO),
-        "gap_c": (channel_c[0] - SRAM_HALO, channel_c[1] + SRAM_HALO),
+    # One-halo gaps between stacked macros are no crossing: with M2 and M4
+    # free there, global route squeezed the buses of rows 0 and 1 through
+    # the gap between sg1 and sg0 and overflowed at its pin end. M2 to M4
+    # are blocked across the column's width, so the buses cross on M6.
+    route_keepouts = {}
+    for side, x_column in (("west", x_sram_west), ("east", x_sram_east)):
+        stack = sorted((y, ram_size[SRAM_MASTER[name]][1]) for name, (x, y, _) in srams.items() if x == x_column)
+        for index, ((y_low, height_low), (y_high, _)) in enumerate(zip(stack, stack[1:])):
+            if y_high - (y_low + height_low) < CHANNEL_LIMIT:
+                route_keepouts["%s_%d" % (side, index)] = (x_column, y_low + height_low, x_column + tall_width, y_high)
+
+    # SRAM columns, where the tile buses cross on M6 and the grid has no M6 straps
+    columns = {
+        "west": (x_sram_west, strip_west),
+        "east": (x_sram_east, spine[1]),
     }
 
     return {
@@ -216,7 +252,6 @@ def build(tile_lef, platform_dir):
         "channel_a": actual_a[1] - actual_a[0],
         "channel_c": actual_c[1] - actual_c[0],
         "channel_b": channel_b[1] - channel_b[0],
-        "gap": SRAM_HALO * 2 + CHANNEL_LIMIT,
         "strip": (strip_west, strip_east),
         "spine": spine,
         "rows": rows,
@@ -224,7 +259,8 @@ def build(tile_lef, platform_dir):
         "srams": srams,
         "sram_masters": SRAM_MASTER,
         "keepouts": keepouts,
-        "bands": bands,
+        "columns": columns,
+        "route_keepouts": route_keepouts,
         "sram_halo": SRAM_HALO,
     }
 

@@ -85,8 +85,17 @@ dict for {name box} [dict get $floorplan keepouts] {
   odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
 }
 
+# routing keep-outs in the narrow gaps of the SRAM columns
+dict for {name box} [dict get $floorplan route_keepouts] {
+  lassign $box x0 y0 x1 y1
+  foreach layer {M2 M3 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+  }
+}
+puts "macros: routing keep-outs on M2 to M4 in [dict size [dict get $floorplan route_keepouts]] SRAM column gaps"
+
 # report
-foreach key {die column_channel channel_a channel_c channel_b gap strip} {
+foreach key {die column_channel channel_a channel_c channel_b strip} {
   puts "macros: $key [dict get $floorplan $key]"
 }
 foreach inst [concat $tiles $srams] {

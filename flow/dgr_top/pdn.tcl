@@ -5,50 +5,43 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The grid builder keeps straps out of routing obstructions. Obstructions on
-# M5 and M6 outside the spine, and on M6 across the crossing gaps, hold those
-# straps to the spine and keep the gaps' east-west layer free for the tile
-# buses. flow/dgr_top/pdn_check.tcl removes them after the grid is built.
+# M5 outside the spine hold those straps to the spine, off the tiles.
+# flow/dgr_top/pdn_check.tcl removes them after the grid is built.
 set floorplan [exec $::env(PYTHON_EXE) $::env(TOP_FLOORPLAN) tcl \
   --tile-lef $::env(TILE_LEF) --platform-dir $::env(PLATFORM_DIR)]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 lassign [lmap value [dict get $floorplan spine] { expr {round($value * $dbu)} }] spine_west spine_east
-foreach name {M5 M6} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] $spine_west [$die yMax]
-  odb::dbObstruction_create $block $layer $spine_east [$die yMin] [$die xMax] [$die yMax]
-}
-set m6 [[ord::get_db_tech] findLayer M6]
-dict for {name band} [dict get $floorplan bands] {
-  lassign [lmap value $band { expr {round($value * $dbu)} }] low high
-  odb::dbObstruction_create $block $m6 $spine_west $low $spine_east $high
-}
+set m5 [[ord::get_db_tech] findLayer M5]
+odb::dbObstruction_create $block $m5 [$die xMin] [$die yMin] $spine_west [$die yMax]
+odb::dbObstruction_create $block $m5 $spine_east [$die yMin] [$die xMax] [$die yMax]
 
-# rails for the strip, M5 onto the SRAMs' M4 stripes, M6 up to M7, and M7 onto the tiles' M6 straps
+# Spine: rails for the strip's rows, M5 onto the SRAMs' M4 stripes, and
+# stacked vias from M5 straight to M8. There is no M6 or M7 strap in the
+# spine, so the tile buses cross the SRAM columns on M6 with only the
+# stacks' pads in the way, and every M5 strap is fed every 10.8 um.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 4.32
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-# M8 and M9 at the widest the kit allows, and twice as dense as at first:
-# with 1.6 um straps every 21.6 um the drop from the bumps reached 2.1% on
-# VDD and 2.8% on VSS over row 0, against the top's 2%
+# M8 and M9 at the widest the kit allows: with 1.6 um straps every 21.6 um
+# the drop from the bumps reached 2.1% on VDD and 2.8% on VSS over row 0,
+# against the top's 2%
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M5 M8}
 # pitch of the cuts set for the deck's via spacing, which the default arrays break
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: their M4 stripes to the M5 straps
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# tiles: their M6 straps to the M7 straps
+# tiles: vertical M7 straps over each tile, from its M6 straps up to M8
 define_pdn_grid -name tile -macro -cells dgr_tile -voltage_domains CORE
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M7 M8}

@@ -1,5 +1,5 @@
-# The obstructions that held the M5 and M6 straps to the spine go, so that
-# signal routes may use those layers everywhere.
+# The obstructions that held the M5 straps to the spine go, so that
+# signal routes may use M5 everywhere.
 set block [ord::get_db_block]
 set removed 0
 foreach obstruction [$block getObstructions] {
