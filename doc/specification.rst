@@ -29,6 +29,19 @@ multiply-accumulates per cycle, and the engine 32. A pass yields
 128 cycles for every legal ``CHANNELS``. Passes run back to back with no
 idle cycle between them.
 
+Throughput is measured at the ``out_`` link in the top testbench's
+workload run, which has at least four passes back to back with
+``out_ready`` held high. The figure (cycles per visibility) is the number
+of cycles from the first visibility word of the first of these passes to
+the first visibility word of the last, divided by the visibilities of all
+passes but the last. Passes with no idle cycle between them give 128.0,
+and the goal is at most 128. At ``CHANNELS`` 6 the workload gives 128.000.
+At 2 and 4 the passes still end exactly a pass length apart, but the
+collector's reads yield to the next pass's coefficient preload, so the
+first word of a pass can come a few cycles early or late (79 to 87 cycles
+after the pass ends at 2 channels) and the figure reads 127.984 and
+127.996.
+
 Arithmetic
 ----------
 

@@ -10,6 +10,7 @@ module dgr_top_tb;
   localparam int MODEL_WORDS = 1024;
   localparam int CONTROL_RECORD = 8;
   localparam int CFG_TIMEOUT = 200;
+  localparam int SUSTAINED_PASSES = 4;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h001;
@@ -274,7 +275,9 @@ module dgr_top_tb;
   longint last_word_cycle = -1;
   longint pass_end_cycles [$];
   longint pass_start_cycles [$];
+  longint pass_start_ready_lows [$];
   longint first_pixel_cycles [$];
+  longint ready_low_cycles = 0;
 
   function automatic void expect_pass();
     logic [127:0] word;
@@ -325,8 +328,10 @@ module dgr_top_tb;
       expect_pass();
     end
     index = WORDS_PER_PASS - current_words.size();
-    if (index == 0)
+    if (index == 0) begin
       pass_start_cycles.push_back(cycle);
+      pass_start_ready_lows.push_back(ready_low_cycles);
+    end
     if (word !== current_words[0])
       fail($sformatf("pass %0d word %0d (tile %0d, channel %0d): got %h, expected %h", current.number, index,
                      index / CHANNELS, index % CHANNELS, word, current_words[0]));
@@ -423,6 +428,8 @@ module dgr_top_tb;
     end else begin
       out_ready = draw_range(flow_state, 1, 100) <= out_ready_percent;
     end
+    if (!out_ready)
+      ready_low_cycles++;
     if (compute_judged && !compute_down && out_valid === 1'b1 && out_ready)
       consume(out_data);
   end
@@ -711,11 +718,37 @@ module dgr_top_tb;
                      model_word_count));
     check_counters(0, model_word_count / WORDS_PER_PASS);
     check_idle();
-    if (words_received > 1)
-      $display("FIGURE cycles_per_visibility %.2f",
-               real'(last_word_cycle - first_word_cycle) / real'(words_received - 1));
     $display("workload: %0d records, %0d visibilities, cycles %0d to %0d", count, words_received, first_word_cycle,
              last_word_cycle);
+    report_throughput();
+  endtask
+
+  // the workload feeds every pass before the one ahead of it ends, so all its
+  // passes form one back-to-back sequence. passes are told apart by word count.
+  task automatic report_throughput();
+    int passes;
+    longint span;
+    passes = pass_start_cycles.size();
+    foreach (pass_start_cycles[pass]) begin
+      if (pass == 0)
+        $display("workload: pass 0 first word at cycle %0d", pass_start_cycles[pass]);
+      else
+        $display("workload: pass %0d first word at cycle %0d, %0d cycles after pass %0d", pass,
+                 pass_start_cycles[pass], pass_start_cycles[pass] - pass_start_cycles[pass - 1], pass - 1);
+    end
+
+    if (passes < SUSTAINED_PASSES) begin
+      fail($sformatf("%0d passes left, the throughput needs %0d back to back", passes, SUSTAINED_PASSES));
+      return;
+    end
+    if (pass_start_ready_lows[passes - 1] != pass_start_ready_lows[0]) begin
+      fail($sformatf("out_ready was low for %0d cycles between the first and the last pass",
+                     pass_start_ready_lows[passes - 1] - pass_start_ready_lows[0]));
+      return;
+    end
+
+    span = pass_start_cycles[passes - 1] - pass_start_cycles[0];
+    $display("FIGURE cycles_per_visibility %.3f", real'(span) / real'((passes - 1) * WORDS_PER_PASS));
   endtask
 
   task automatic run_random();

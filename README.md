@@ -31,7 +31,7 @@ unless the table names another run.
 | --- | --- | --- | --- |
 | Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps | tile +39.6 ps, top +118.3 ps (sign-off, tiles by their Liberty); flat +34.6 ps | `runs/dgr_tile/routing.rst`, `runs/dgr_top/signoff.rst` |
 | Hold, slow and fast | no negative slack | tile +8.3 ps, top +10.8 ps (sign-off); flat +8.0 ps | same |
-| Throughput | at most 128 cycles per visibility | 105.2 (bench workload, CHANNELS 6) | top bench, run `test=workload` |
+| Throughput | at most 128 cycles per visibility | 128.0 (bench workload, CHANNELS 6) | top bench, run `test=workload` |
 | Insertion delay, clk pin to any flop | 595 ps | 336.2 ps slow, 221.3 ps fast | `runs/dgr_top/signoff.rst` |
 | Skew in the compute domain | 100 ps | 73.7 ps slow, 49.4 ps fast | same |
 | Clock slew at the typical corner | at most 60 ps | tile 31.6 ps, top 27.3 ps | sign-off runs of each level |
