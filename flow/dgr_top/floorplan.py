@@ -22,6 +22,8 @@ EDGE_MARGIN_X = 1080
 # multiples of the row height and the M4 pitch, so that every SRAM pin lands on a track
 SRAM_HALO = 2160
 EDGE_MARGIN_Y = 2160
+# free M4 between a routing keep-out and the SRAM pins beside it
+PIN_CLEARANCE = 1080
 # share of the vertical tracks that a column channel may give to one tile's pins
 CHANNEL_ROUTING_USE = 0.5
 
@@ -228,13 +230,20 @@ def build(tile_lef, platform_dir):
     # One-halo gaps between stacked macros are no crossing: with M2 and M4
     # free there, global route squeezed the buses of rows 0 and 1 through
     # the gap between sg1 and sg0 and overflowed at its pin end. M2 to M4
-    # are blocked across the column's width, so the buses cross on M6.
+    # are blocked across the column's width, so the buses cross on M6. The
+    # block stops short of the pin edge, since the wire from the lowest pin
+    # of the macro above broke M4 spacing to it.
     route_keepouts = {}
     for side, x_column in (("west", x_sram_west), ("east", x_sram_east)):
+        x_low, x_high = x_column, x_column + tall_width
+        if side == "west":
+            x_high -= PIN_CLEARANCE
+        else:
+            x_low += PIN_CLEARANCE
         stack = sorted((y, ram_size[SRAM_MASTER[name]][1]) for name, (x, y, _) in srams.items() if x == x_column)
         for index, ((y_low, height_low), (y_high, _)) in enumerate(zip(stack, stack[1:])):
             if y_high - (y_low + height_low) < CHANNEL_LIMIT:
-                route_keepouts["%s_%d" % (side, index)] = (x_column, y_low + height_low, x_column + tall_width, y_high)
+                route_keepouts["%s_%d" % (side, index)] = (x_low, y_low + height_low, x_high, y_high)
 
     # SRAM columns, where the tile buses cross on M6 and the grid has no M6 straps
     columns = {
