@@ -132,8 +132,9 @@ reading of its derivation in the specification.
        the top's 2%.
      - high
      - Stacked vias from M5 to M8 at every M8 strap crossing the M5
-       straps, every 10.8 um. Their M6 pads are counted against the
-       crossing tracks (about 1,050 of 1,312 left per macro).
+       straps, every 10.8 um, with two rows of cuts. Their M6 pads are
+       counted against the crossing tracks (about 1,260 of 1,312 left per
+       macro).
      - Top power grid: check_power_grid on each net after the grid is
        built; sign-off IR drop of the top, and the drop at the SRAMs'
        supply pins (``make top-ir-columns``); global route of the

@@ -519,10 +519,10 @@ columns on M6 over the macros. A row side's bus (the broadcast fields,
      - Tracks
    * - one 84 um macro, M6 at 0.064 um
      - up to 500 (rows 0 and 1, or 2 and 3, of one side)
-     - 1,312, about 1,050 after the stacked vias' M6 pads
+     - 1,312, about 1,260 after the stacked vias' M6 pads
    * - west column, whole height
      - 1,000
-     - about 3,670 on M6 over 294 um of macros
+     - about 4,400 on M6 over 294 um of macros
    * - channel A or C, one side, 12 um
      - about 420 (the outer tiles' share of two row sides)
      - 311 on M2, 250 on M4, 187 on M6
@@ -636,8 +636,11 @@ to M8 at every M8 strap that crosses them, every 10.8 um. Each net has
 an M5 strap 0.12 um wide every 2.16 um, so seven or eight of them share a
 macro's 4.3 mA. Fed at one end only, an 84 um strap of about 324 ohm
 would drop about 90 mV (12%), against the top's share of 14 mV. Fed every
-10.8 um, it drops well under 1 mV. The stacked vias' M6 pads are counted against the
-crossing tracks in the floorplan.
+10.8 um, it drops well under 1 mV. Each stack has two rows of cuts, so
+its M6 pad is 0.12 um tall and covers two or three tracks, and the pads
+are counted against the crossing tracks in the floorplan. With full cut
+arrays under the 2 um M8 straps the pads covered 62 of every 169 tracks,
+and the tile buses took detours around them.
 
 The grid is fed on M9 from the chip's bump array, taken as one bump per
 rail every 50 um in both directions. This bump map is a planning

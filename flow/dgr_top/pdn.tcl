@@ -32,7 +32,13 @@ add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 5
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# Two rows of cuts a stack: full arrays under the 2 um M8 straps covered
+# 31 of every 169 M6 tracks over the SRAM columns, and the tile buses that
+# cross there took detours of up to 140 um, which broke the slew limit
+# at the end of four result wires of tile 1_0. Each stack carries under
+# 0.2 mA, so two cuts are plenty. The cut pitch keeps the deck's V6
+# spacing, which the default arrays broke 83,000 times at sign-off.
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -cut_pitch 0.078
 # pitch of the cuts set for the deck's via spacing, which the default arrays break
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
