@@ -13,7 +13,13 @@ set_timing_derate -late 1.05 -net_delay
 
 # boundary drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+
+# The top has no rows outside its strip, so an outer tile's output drives
+# its whole wire to the spine unbuffered. Routed, such wires reach 230 um
+# where the crossing of the SRAM column sends them round through channel
+# B, about 25 fF, and 10 fF let four of them break the slew limit at the
+# top. The outputs are sized for 50 fF.
+set_load 50 [all_outputs]
 
 set outside [at_mean_arrival clk]
 

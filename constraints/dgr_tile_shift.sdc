@@ -16,7 +16,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # boundary drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# the functional constraints' load, for the same long wires at the top
+set_load 50 [all_outputs]
 
 # every port, 40% of the period outside
 set outside [at_mean_arrival clk]
