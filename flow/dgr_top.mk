@@ -117,3 +117,8 @@ top-congestion-map: top-global-route
 .PHONY: top-ir-columns
 top-ir-columns:
 	$(PYTHON) scripts/ir_columns.py --ir-dir $(BUILD)/signoff/$(TOP)/ir --limit-pct 2.0
+
+# sign-off's feed points, one bump per rail every 50 um on the nearest M9 strap
+.PHONY: bump-sources
+bump-sources: top-floorplan-check
+	$(PYTHON) scripts/bump_sources.py --def $(TOP_BUILD)/$(TOP)_floorplan.def --config signoff/$(TOP).toml
