@@ -43,6 +43,16 @@ macro.
        given against the mean clock arrival of the routed tree, written out
        as a reference pin, so the files need nothing from this repository.
 
+Outline and size
+----------------
+
+The macro is 310.77 x 304.83 um (94,732 um2). Its routed databases hold
+222,618 standard cells, taps and filler cells aside: 12,818 in each of
+the sixteen tiles and 17,530 in the top, with seven SRAMs. The
+statement of work's estimate was about 444,000 cells. The first synthesis
+showed that the function takes well under half of that, and the planned
+size was corrected then (specification, section Floorplan, Planned size).
+
 Pins
 ----
 
@@ -68,20 +78,20 @@ consumer can balance to it. Each tile contributes its own tree.
      - Maximum
      - Spread
    * - slow
-     - 152.5 ps
-     - 159.0 ps
-     - 166.6 ps
-     - 14.1 ps
+     - 147.7 ps
+     - 156.1 ps
+     - 165.3 ps
+     - 17.6 ps
    * - fast
-     - 89.8 ps
-     - 95.9 ps
-     - 100.2 ps
-     - 10.5 ps
+     - 87.9 ps
+     - 92.8 ps
+     - 98.1 ps
+     - 10.2 ps
 
-These figures are from the tile's own run (``runs/dgr_tile/routing.rst``).
-In the block, flat timing of the routed top and tiles
-(``runs/dgr_top/signoff.rst``, commit 46fa63a) gives these arrivals from
-the ``clk`` pin, late arrivals with the 5% derate:
+These figures are from the tile's own run (``make tile-reports``, commit
+5a3b97e). In the block, flat timing of the routed top and tiles
+(``runs/dgr_top/balanced_columns.rst``, the same commit) gives these
+arrivals from the ``clk`` pin, late arrivals with the 5% derate:
 
 .. list-table:: Block insertion delay
    :header-rows: 1
@@ -90,31 +100,32 @@ the ``clk`` pin, late arrivals with the 5% derate:
      - Slow
      - Fast
    * - top registers
-     - 262.5 to 276.7 ps
-     - 171.9 to 180.7 ps
+     - 260.6 to 274.1 ps
+     - 165.5 to 176.4 ps
    * - SRAMs
-     - 278.2 to 287.0 ps
-     - 179.8 to 185.6 ps
+     - 271.9 to 285.7 ps
+     - 173.8 to 183.2 ps
    * - tile flops
-     - 313.5 to 336.2 ps
-     - 199.0 to 221.3 ps
+     - 278.4 to 308.8 ps
+     - 179.2 to 204.8 ps
    * - whole compute domain, skew
-     - 73.7 ps
-     - 49.4 ps
+     - 48.2 ps
+     - 39.3 ps
 
 ``make top-insertion`` writes the same table for each of the sixteen tile
 instances at both corners.
 
 The port budgets of the constraints count from the mean clock arrival of
-the top's own registers (257 ps slow, 171 ps fast in the sign-off run of that commit). The
-hand-off constraints give it as a reference pin.
+the top's own registers, which the hand-off constraints give as a
+reference pin.
 
 Power
 -----
 
 The macro's supply pins are its M9 straps. The static IR analysis assumes
 one bump per rail every 50 um in both directions on M9, which chip
-integration must confirm. The drop budget is 1% inside a tile and 2% from
+integration must confirm. The feed points of the analysis are listed in
+the top's sign-off configuration, written by ``make bump-sources``. The drop budget is 1% inside a tile and 2% from
 the bumps to the tile pins.
 
 Resets and test

@@ -472,10 +472,10 @@ channels A and C come to 11.976 um and channel B to 4.392 um. Every SRAM
 stands on a multiple of 0.048 um as well, so its pins are on tracks too.
 
 Tile width. The tile's core takes its synthesized area at the 58%
-starting utilization. At ``CHANNELS`` 6 synthesis gives 1,995.4 um2, so
-the core needs 3,440.3 um2, which on a 65.88 um core is 52.22 um, or
-52.272 um on the 0.054 um site grid. With its 1.08 um margins the tile is
-54.432 x 68.04 um (3,703.6 um2, against the die-area goal of 3,800 um2).
+starting utilization. At ``CHANNELS`` 6 synthesis gives 2,007.4 um2, so
+the core needs 3,461.1 um2, which on a 65.88 um core is 52.54 um, or
+52.542 um on the 0.054 um site grid. With its 1.08 um margins the tile is
+54.702 x 68.04 um (3,721.9 um2, against the die-area goal of 3,800 um2).
 The tile's aspect follows from the row height and is not held to the
 block's rule.
 
@@ -491,13 +491,13 @@ width serves the channel between an inner tile and its SRAM column.
    * - Item
      - Derivation
    * - width
-     - 2 x 1.08 (edges) + 4 x 54.432 (tiles) + 4 x 6.588 (column channels)
-       + 2 x 16.72 (SRAM columns) + 30 (strip) = 309.68, 309.69 on the
+     - 2 x 1.08 (edges) + 4 x 54.702 (tiles) + 4 x 6.588 (column channels)
+       + 2 x 16.72 (SRAM columns) + 30 (strip) = 310.76, 310.77 on the
        site grid
    * - height
      - the west SRAM column, 304.8, 304.83 on the row grid
    * - outline
-     - 309.69 x 304.83 um, 94,403 um2, aspect 1.016
+     - 310.77 x 304.83 um, 94,732 um2, aspect 1.019
 
 A near-square block is taken here as one whose long side is at most 1.1
 times its short side. The rule is the block's. The die-area goals are

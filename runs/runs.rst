@@ -109,3 +109,43 @@ tile abstract are estimates.
      - 0 beyond stock
      - die 100,905 um2, cells 2,553 um2
      - ``dgr_top/signoff.rst`` (SIGNOFF PASS)
+   * - top, balanced SRAM columns, first trial
+     - c08c87a
+     - detailed placement, global route
+     - +78.9
+     - 0
+     -
+     - 10 (M2, M4 in the sg1 to sg0 gap); 0 with the gap blocked
+     -
+     - die 94,403 um2
+     - ``dgr_top/balanced_columns.rst``
+   * - top, balanced SRAM columns, first sign-off
+     - 8e25b06
+     - GDS, whole sign-off
+     - +81.7
+     - 0
+     - +7.4
+     - 0
+     - 84,440 (M6 width, V6 spacing)
+     - die 94,403 um2
+     - ``dgr_top/balanced_columns.rst`` (FAIL: electrical, drc, ir, levels)
+   * - tile, outputs sized for 50 fF
+     - 6ebd64c
+     - GDS, whole sign-off
+     - +38.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - die 3,721.9 um2, cells 2,411 um2
+     - ``dgr_top/balanced_columns.rst`` (SIGNOFF PASS)
+   * - top, balanced SRAM columns, short via stacks
+     - 5a3b97e
+     - GDS, whole sign-off, flat timing
+     - +38.4 (flat +14.5)
+     - 0
+     - +9.3 (flat +9.0)
+     - 0
+     - 0 beyond stock
+     - die 94,732 um2, cells 2,632 um2
+     - ``dgr_top/balanced_columns.rst`` (SIGNOFF PASS)

@@ -12,36 +12,36 @@ collection, both links and a register port on its own clock.
 ![Routed top level](runs/dgr_top/routed.png)
 
 The picture is the routed top with its sixteen tiles (run
-`runs/dgr_top/signoff.rst`).
+`runs/dgr_top/balanced_columns.rst`).
 
-Both levels pass the whole sign-off run (SIGNOFF PASS), and flat timing,
-the clock insertion and skew, scan shift and the four-state reset check
-pass. The design is **not signed off** as a whole, because one target is
-missed: the block is 268.866 x 375.3 um (aspect 1.40), not near-square.
-The tile came out at 42% of its planned size, and padding it is not
-allowed. The miss is listed in `signoff/pending`. The RTL is frozen (see
-the specification, section RTL freeze).
+Both levels pass the whole sign-off run (SIGNOFF PASS), and the project's
+own checks pass: the top's floorplan, flat timing, clock insertion and
+skew, channel widths, SLVT share, the near-square outline, the drop at
+the SRAMs, scan shift through every chain and the four-state reset check.
+Nothing is listed in `signoff/pending`. The RTL is frozen (see the
+specification, section RTL freeze).
 
 ## Targets and results
 
-Figures are from the runs of commit 46fa63a (`runs/dgr_top/signoff.rst`)
-unless the table names another run.
+Figures are from the runs of commit 5a3b97e
+(`runs/dgr_top/balanced_columns.rst`) unless the table names another run.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps | tile +39.6 ps, top +118.3 ps (sign-off, tiles by their Liberty); flat +34.6 ps | `runs/dgr_tile/routing.rst`, `runs/dgr_top/signoff.rst` |
-| Hold, slow and fast | no negative slack | tile +8.3 ps, top +10.8 ps (sign-off); flat +8.0 ps | same |
-| Throughput | at most 128 cycles per visibility | 128.0 (bench workload, CHANNELS 6) | top bench, run `test=workload` |
-| Insertion delay, clk pin to any flop | 595 ps | 336.2 ps slow, 221.3 ps fast | `runs/dgr_top/signoff.rst` |
-| Skew in the compute domain | 100 ps | 73.7 ps slow, 49.4 ps fast | same |
-| Clock slew at the typical corner | at most 60 ps | tile 31.6 ps, top 27.3 ps | sign-off runs of each level |
-| SLVT share | at most 32% | tile 10.1%, top 6.8% | `runs/dgr_top/signoff.rst` |
-| Tile starting utilization | 58% | 57.98% | `runs/dgr_tile/outline.rst` |
-| Plain channels between tiles | at most 12 um | 11.94 um (A, C), 6.6 um, 6.588 um | `runs/dgr_top/signoff.rst` |
-| Static IR drop | 1% tile, 2% top | tile 0.23%, top 0.87% VDD, 0.78% VSS | sign-off runs of each level |
-| Power, workload at the typical corner | | 155.9 mW | `runs/dgr_top/signoff.rst` |
-| Tile size | about 27,000 cells | 11,376 cells at CHANNELS 6 | `runs/dgr_tile/synthesis.rst` |
-| Block outline | near-square (long side at most 1.1 times the short) | 268.866 x 375.3 um, aspect 1.40 (not met) | specification, section Floorplan |
+| Compute clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps | tile +38.3 ps, top +38.4 ps (sign-off, tiles by their Liberty); flat +14.5 ps | `runs/dgr_top/balanced_columns.rst` |
+| Hold, slow and fast | no negative slack | tile +8.5 ps, top +9.3 ps (sign-off); flat +9.0 ps | same |
+| Throughput | at most 128 cycles per visibility | 128.0 (bench workload, CHANNELS 6) | top bench, run `test=workload`, sign-off `bench` |
+| Insertion delay, clk pin to any flop | 595 ps | 308.8 ps slow, 204.8 ps fast | `make top-insertion` |
+| Skew in the compute domain | 100 ps | 48.2 ps slow, 39.3 ps fast | same |
+| Clock slew at the typical corner | at most 60 ps | tile 31.9 ps, top 27.3 ps | sign-off runs of each level |
+| SLVT share | at most 32% | tile 8.9%, top 2.3% | `make top-check` |
+| Tile starting utilization | 58% | 57.99% | `make tile-check` |
+| Plain channels between tiles | at most 12 um | 11.976 um (A, C), 4.392 um (B), 6.588 um (columns) | `make top-check` |
+| Static IR drop | 1% tile, 2% top | tile 0.31%, top 1.33% (at the w-term table) | sign-off runs of each level, `make top-ir-columns` |
+| Power, workload at the typical corner | | 155.5 mW | sign-off run of the top |
+| Block outline | near-square (long side at most 1.1 times the short) | 310.77 x 304.83 um, aspect 1.019 | `make top-outline` |
+| Die area | at most 105,000 um2 block, 3,800 um2 tile | 94,732 um2, 3,721.9 um2 | sign-off goals |
+| Size | tile about 11,400 cells, top about 11,000 (planned size corrected at the first synthesis) | tile 11,480 and top 10,863 synthesized; 222,618 placed in the block | `doc/integration.rst` |
 | Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS | `runs/signoff.csv` |
 
 ## Repository
@@ -71,13 +71,13 @@ equivalence tools named in `tools/README.rst`. Build output goes to
 | Command | What it does |
 | --- | --- |
 | `make test` | model tests, both benches on the RTL, the top bench at CHANNELS 2, 4 and 6 |
-| `make check` | what CI runs: `make test`, sign-off's lock, design, bench, mutant and coverage checks of both levels, the tile through placement with its floorplan, scan and SLVT checks, equivalence of the placed tile to the RTL, and early sign-off of both levels |
+| `make check` | what CI runs: `make test`, sign-off's lock, design, bench, mutant and coverage checks of both levels, the tile through placement with its floorplan, scan and SLVT checks, equivalence of the placed tile to the RTL, early sign-off of both levels, and the top's floorplan check |
 | `make tile-final`, `make top-final` | each level to GDS |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at three corners, netlist, SPEF and the constraints of both modes |
-| `make signoff` | both levels from an empty build folder to GDS and views, the whole sign-off of the tile and then the top, and the project's own checks: flat timing, insertion delay and skew, channels, SLVT share, outline, scan shift through the routed netlists and the four-state reset check |
+| `make signoff` | both levels from an empty build folder to GDS and views, the whole sign-off of the tile and then the top, and the project's own checks: the top's floorplan, flat timing, insertion delay and skew, channels, SLVT share, outline, drop at the SRAMs, scan shift through the routed netlists and the four-state reset check |
+| `make top-congestion-map`, `make top-crossings` | the M6 load per global-route cell as a picture, and the nets crossing each SRAM and channel |
 | `make scan-shift-tile`, `make xcheck` | the project's scan shift and four-state reset checks |
 
 CI runs `.ci/run`, which installs what it needs and runs each step of
-`make check`. `make signoff` runs outside CI, takes about an hour (65 minutes on 8 threads, run `runs/dgr_top/signoff.rst`), and
-prints the steps that failed; until the outline item is closed it ends
-with that failure.
+`make check`. `make signoff` runs outside CI, takes about an hour, and
+prints the steps that failed.
