@@ -191,3 +191,17 @@ top floorplan check on a DEF with ``u_sg1`` turned to ``N`` (fails the
 west column) and on one with an M6 strap over the west column (fails the
 supply layers), and the drop report with a limit of 0.5% (fails at the
 w-term table).
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was run once in a clean clone of commit dd92221 with an
+empty home folder, on 6 threads. It built both levels from an empty build
+folder in 74 minutes, gave the same figures as above (SIGNOFF PASS at both
+levels, top setup +38.4 ps and hold +9.3 ps, 155.47 mW), and ended with::
+
+    make signoff: every step passed
+
+CI (``.ci/run``) on a clean clone of the same commit, also with an empty
+home folder: 10 passed, 0 failed, in 21.5 minutes.
+

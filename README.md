@@ -79,5 +79,5 @@ equivalence tools named in `tools/README.rst`. Build output goes to
 | `make scan-shift-tile`, `make xcheck` | the project's scan shift and four-state reset checks |
 
 CI runs `.ci/run`, which installs what it needs and runs each step of
-`make check`. `make signoff` runs outside CI, takes about an hour, and
+`make check`. `make signoff` runs outside CI, takes about 75 minutes on 6 threads (run `runs/dgr_top/balanced_columns.rst`), and
 prints the steps that failed.
