@@ -122,3 +122,15 @@ top-ir-columns:
 .PHONY: bump-sources
 bump-sources: top-floorplan-check
 	$(PYTHON) scripts/bump_sources.py --def $(TOP_BUILD)/$(TOP)_floorplan.def --config signoff/$(TOP).toml
+
+# accumulator-file ports of every tile instance, in the block's context
+.PHONY: top-accfile
+top-accfile:
+	mkdir -p $(TOP_REPORTS) $(TOP_BUILD)/logs
+	jobs=""; for corner in slow fast; do \
+	  $(top_flat_libs); \
+	  $(TOP_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/$(TOP)_func.sdc \
+	    FLAT_REPORT=$(TOP_REPORTS)/accfile_$$corner.txt \
+	    sta -no_splash -exit scripts/accfile_block.tcl > $(TOP_BUILD)/logs/accfile_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; $(top_flat_wait) || { grep -h "^Error" $(TOP_BUILD)/logs/accfile_*.log; exit 1; }
+	@cat $(TOP_REPORTS)/accfile_slow.txt $(TOP_REPORTS)/accfile_fast.txt
