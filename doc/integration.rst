@@ -24,9 +24,9 @@ macro.
      - ``dgr_top.gds``, with the tile GDS merged into its sixteen instances.
        The kit's SRAMs have no layout and stay empty cells.
    * - LEF
-     - ``dgr_top.lef``, the abstract: outline, signal pins on M5,
-       obstructions on M1 to M9, supply pins ``VDD`` and ``VSS`` on the M9
-       straps
+     - ``dgr_top.lef``, the abstract: outline, 368 signal pins on M5,
+       obstructions on M1 to M9 (the M8 straps among them), supply pins
+       ``VDD`` and ``VSS`` on the M9 straps
    * - Liberty
      - ``dgr_top_slow.lib``, ``dgr_top_typ.lib`` and ``dgr_top_fast.lib``,
        each written in a session with only its own corner loaded, from the
@@ -43,6 +43,37 @@ macro.
        given against the mean clock arrival of the routed tree, written out
        as a reference pin, so the files need nothing from this repository.
 
+``make views-check`` reads the views back in the tools that consume them.
+Each level's LEF and slow Liberty go into a placement session of the
+layout tool with the kit's technology LEF, where the level is instantiated
+and placed as a macro and its LEF pins are compared with its Liberty pins.
+Each level's netlist, SPEF and functional constraints go into a timing
+session at the slow and the fast corner, with the tiles and SRAMs by their
+Liberty. In the ``make signoff`` run of commit dd92221 every session
+passed:
+
+.. list-table:: Read-back of the views
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Placement session
+     - Timing session (setup slow, hold fast)
+   * - ``dgr_top``
+     - 310.77 x 304.83 um placed, 368 pins in LEF and Liberty alike,
+       supply pins on M9
+     - +38.0 ps, +9.3 ps, no unconstrained endpoint
+   * - ``dgr_tile``
+     - 54.702 x 68.04 um placed, 210 pins alike, supply pins on M6
+     - +33.2 ps, +9.0 ps, no unconstrained endpoint
+
+Every driver has parasitics in the SPEF except two tie cells and the
+sixteen unused read bits of the phase-increment table, which drive no
+net. Not read back: the GDS, which the sign-off's DRC and LVS read, the
+typical Liberty, which no session here loads, and the shift-mode
+constraints. The timing sessions take the SPEF for both corners, since
+the kit has one set of extraction rules.
+
 Outline and size
 ----------------
 
@@ -56,9 +87,11 @@ size was corrected then (specification, section Floorplan, Planned size).
 Pins
 ----
 
-The input link (``in_``) lies on the north edge over the spine, toward the
-preparation partition. The output link, the register port, both clocks,
-both resets and the scan ports lie on the south edge over the spine. The
+Every signal pin is on M5 over the logic strip of the spine. The input
+link (``in_``) lies on the north edge, toward the preparation partition.
+The south edge holds, west to east, the register port with ``cfg_clk``
+and ``cfg_rst_n``, then the scan ports, ``rst_n`` and ``clk``, then the
+output link. The
 port list and every register are given in the interface specification.
 
 Clocks
@@ -88,51 +121,413 @@ consumer can balance to it. Each tile contributes its own tree.
      - 98.1 ps
      - 10.2 ps
 
-These figures are from the tile's own run (``make tile-reports``, commit
-5a3b97e). In the block, flat timing of the routed top and tiles
-(``runs/dgr_top/balanced_columns.rst``, the same commit) gives these
-arrivals from the ``clk`` pin, late arrivals with the 5% derate:
+These figures are from the tile's own run (``make tile-reports``). In the
+block, flat timing of the routed top with every tile's netlist and
+parasitics (``make top-insertion`` in the ``make signoff`` run of commit
+dd92221, ``runs/dgr_top/balanced_columns.rst``) gives these arrivals from
+the ``clk`` pin to each group's flops, late arrivals with the 5% derate.
+The spread is the group's own maximum less its minimum.
 
-.. list-table:: Block insertion delay
+.. list-table:: Clock arrival from the ``clk`` pin by group (ps)
    :header-rows: 1
+   :widths: 24 22 12 22 12
 
    * - Group
-     - Slow
-     - Fast
+     - Slow: min / mean / max
+     - Slow spread
+     - Fast: min / mean / max
+     - Fast spread
    * - top registers
-     - 260.6 to 274.1 ps
-     - 165.5 to 176.4 ps
+     - 260.6 / 267.7 / 274.1
+     - 13.6
+     - 165.5 / 171.0 / 176.4
+     - 10.9
    * - SRAMs
-     - 271.9 to 285.7 ps
-     - 173.8 to 183.2 ps
-   * - tile flops
-     - 278.4 to 308.8 ps
-     - 179.2 to 204.8 ps
-   * - whole compute domain, skew
-     - 48.2 ps
-     - 39.3 ps
+     - 271.9 / 278.7 / 285.7
+     - 13.8
+     - 173.8 / 178.2 / 183.2
+     - 9.4
+   * - ``u_tile_0_0``
+     - 288.0 / 296.3 / 305.5
+     - 17.6
+     - 193.0 / 197.9 / 203.1
+     - 10.1
+   * - ``u_tile_0_1``
+     - 289.1 / 297.4 / 306.7
+     - 17.6
+     - 186.3 / 191.2 / 196.5
+     - 10.2
+   * - ``u_tile_0_2``
+     - 291.2 / 299.5 / 308.8
+     - 17.6
+     - 187.5 / 192.4 / 197.7
+     - 10.2
+   * - ``u_tile_0_3``
+     - 286.2 / 294.6 / 303.8
+     - 17.6
+     - 191.4 / 196.3 / 201.6
+     - 10.1
+   * - ``u_tile_1_0``
+     - 287.1 / 295.5 / 304.7
+     - 17.6
+     - 192.1 / 197.0 / 202.2
+     - 10.1
+   * - ``u_tile_1_1``
+     - 287.6 / 295.9 / 305.2
+     - 17.6
+     - 184.8 / 189.7 / 195.0
+     - 10.2
+   * - ``u_tile_1_2``
+     - 287.0 / 295.4 / 304.6
+     - 17.6
+     - 184.6 / 189.5 / 194.8
+     - 10.2
+   * - ``u_tile_1_3``
+     - 289.8 / 298.2 / 307.4
+     - 17.6
+     - 194.7 / 199.6 / 204.8
+     - 10.2
+   * - ``u_tile_2_0``
+     - 278.4 / 286.7 / 296.0
+     - 17.6
+     - 184.5 / 189.4 / 194.6
+     - 10.1
+   * - ``u_tile_2_1``
+     - 281.7 / 290.0 / 299.3
+     - 17.6
+     - 179.8 / 184.7 / 190.0
+     - 10.2
+   * - ``u_tile_2_2``
+     - 280.8 / 289.1 / 298.3
+     - 17.6
+     - 179.2 / 184.1 / 189.3
+     - 10.2
+   * - ``u_tile_2_3``
+     - 284.4 / 292.7 / 302.0
+     - 17.6
+     - 189.9 / 194.8 / 200.0
+     - 10.2
+   * - ``u_tile_3_0``
+     - 281.0 / 289.4 / 298.6
+     - 17.6
+     - 186.9 / 191.8 / 197.0
+     - 10.1
+   * - ``u_tile_3_1``
+     - 283.2 / 291.6 / 300.8
+     - 17.6
+     - 181.2 / 186.1 / 191.4
+     - 10.2
+   * - ``u_tile_3_2``
+     - 287.0 / 295.4 / 304.6
+     - 17.6
+     - 184.5 / 189.4 / 194.7
+     - 10.1
+   * - ``u_tile_3_3``
+     - 281.7 / 290.0 / 299.2
+     - 17.6
+     - 187.5 / 192.4 / 197.7
+     - 10.1
 
-``make top-insertion`` writes the same table for each of the sixteen tile
-instances at both corners.
+Over the whole compute domain the insertion delay is 308.8 ps at the slow
+corner and 204.8 ps at the fast one, and the skew 48.2 ps and 39.3 ps,
+against 595 ps and 100 ps.
 
 The port budgets of the constraints count from the mean clock arrival of
 the top's own registers, which the hand-off constraints give as a
 reference pin.
 
+Accumulator file
+----------------
+
+The accumulator file of each tile has three read ports and two write
+ports. Its registers, clock gates and the logic that feeds their data and
+enable pins take 803.7 um2 of the tile's placed cells (3,467 cells, 33.3%
+of the tile's cell area), the same in every instance, since the tile is
+one hard macro. The tile alone (``make tile-reports``) gives these worst
+slacks:
+
+.. list-table:: Accumulator-file ports, tile alone: setup / hold slack (ps)
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Corner
+     - read 0
+     - read 1
+     - read 2
+     - write 0
+     - write 1
+   * - slow
+     - 375.4 / 128.8
+     - 375.5 / 121.3
+     - 256.1 / 142.5
+     - 554.2 / 94.8
+     - 554.3 / 84.5
+   * - fast
+     - 640.3 / 51.7
+     - 640.3 / 48.6
+     - 594.6 / 57.8
+     - 742.6 / 42.5
+     - 742.7 / 37.6
+
+In the block (``make top-accfile``, flat timing of the routed top with
+every tile's netlist and parasitics, the ``make signoff`` run of commit
+dd92221) each instance gives the figures below. Every path of the file
+starts and ends inside one tile on the tile's own clock tree, so the
+block's arrival at each tile shifts both ends alike, and the instances
+agree with each other to 0.1 ps. Hold reads up to 6.3 ps more in the
+block than for the tile alone. The cause of that difference was not
+traced.
+
+.. list-table:: Accumulator-file ports in the block, slow corner (SS 0.63 V 100 C): setup / hold slack (ps)
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Tile
+     - read 0
+     - read 1
+     - read 2
+     - write 0
+     - write 1
+   * - ``u_tile_0_0``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+   * - ``u_tile_0_1``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+   * - ``u_tile_0_2``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+   * - ``u_tile_0_3``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+   * - ``u_tile_1_0``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+   * - ``u_tile_1_1``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+   * - ``u_tile_1_2``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+   * - ``u_tile_1_3``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.4
+   * - ``u_tile_2_0``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+   * - ``u_tile_2_1``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+   * - ``u_tile_2_2``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+   * - ``u_tile_2_3``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.4
+   * - ``u_tile_3_0``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+   * - ``u_tile_3_1``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+   * - ``u_tile_3_2``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+   * - ``u_tile_3_3``
+     - 375.4 / 135.1
+     - 375.5 / 130.0
+     - 256.2 / 144.7
+     - 554.2 / 94.7
+     - 554.3 / 84.5
+
+.. list-table:: Accumulator-file ports in the block, fast corner: setup / hold slack (ps)
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Tile
+     - read 0
+     - read 1
+     - read 2
+     - write 0
+     - write 1
+   * - ``u_tile_0_0``
+     - 640.4 / 56.0
+     - 640.3 / 54.6
+     - 594.7 / 61.3
+     - 742.6 / 42.5
+     - 742.7 / 37.6
+   * - ``u_tile_0_1``
+     - 640.5 / 56.0
+     - 640.3 / 54.7
+     - 594.7 / 61.3
+     - 742.6 / 42.5
+     - 742.7 / 37.7
+   * - ``u_tile_0_2``
+     - 640.4 / 56.0
+     - 640.3 / 54.7
+     - 594.7 / 61.3
+     - 742.6 / 42.5
+     - 742.7 / 37.7
+   * - ``u_tile_0_3``
+     - 640.4 / 56.0
+     - 640.3 / 54.6
+     - 594.7 / 61.2
+     - 742.6 / 42.5
+     - 742.6 / 37.6
+   * - ``u_tile_1_0``
+     - 640.4 / 56.0
+     - 640.3 / 54.7
+     - 594.7 / 61.3
+     - 742.6 / 42.5
+     - 742.7 / 37.6
+   * - ``u_tile_1_1``
+     - 640.5 / 56.0
+     - 640.3 / 54.7
+     - 594.7 / 61.3
+     - 742.6 / 42.5
+     - 742.7 / 37.7
+   * - ``u_tile_1_2``
+     - 640.4 / 56.0
+     - 640.3 / 54.7
+     - 594.7 / 61.3
+     - 742.6 / 42.5
+     - 742.7 / 37.7
+   * - ``u_tile_1_3``
+     - 640.4 / 56.0
+     - 640.3 / 54.7
+     - 594.7 / 61.3
+     - 742.6 / 42.5
+     - 742.7 / 37.6
+   * - ``u_tile_2_0``
+     - 640.4 / 56.0
+     - 640.3 / 54.6
+     - 594.7 / 61.2
+     - 742.6 / 42.5
+     - 742.6 / 37.6
+   * - ``u_tile_2_1``
+     - 640.4 / 56.0
+     - 640.3 / 54.7
+     - 594.7 / 61.3
+     - 742.6 / 42.5
+     - 742.7 / 37.7
+   * - ``u_tile_2_2``
+     - 640.5 / 56.0
+     - 640.3 / 54.7
+     - 594.7 / 61.3
+     - 742.6 / 42.5
+     - 742.7 / 37.7
+   * - ``u_tile_2_3``
+     - 640.4 / 56.0
+     - 640.3 / 54.7
+     - 594.7 / 61.3
+     - 742.6 / 42.5
+     - 742.7 / 37.6
+   * - ``u_tile_3_0``
+     - 640.4 / 56.0
+     - 640.3 / 54.6
+     - 594.7 / 61.2
+     - 742.6 / 42.5
+     - 742.7 / 37.6
+   * - ``u_tile_3_1``
+     - 640.4 / 56.0
+     - 640.3 / 54.7
+     - 594.7 / 61.3
+     - 742.6 / 42.5
+     - 742.7 / 37.7
+   * - ``u_tile_3_2``
+     - 640.4 / 56.0
+     - 640.3 / 54.6
+     - 594.7 / 61.3
+     - 742.6 / 42.5
+     - 742.7 / 37.7
+   * - ``u_tile_3_3``
+     - 640.4 / 56.0
+     - 640.3 / 54.6
+     - 594.7 / 61.3
+     - 742.6 / 42.5
+     - 742.7 / 37.6
+
 Power
 -----
 
-The macro's supply pins are its M9 straps. The static IR analysis assumes
-one bump per rail every 50 um in both directions on M9, which chip
-integration must confirm. The feed points of the analysis are listed in
-the top's sign-off configuration, written by ``make bump-sources``. The drop budget is 1% inside a tile and 2% from
-the bumps to the tile pins.
+The macro's supply pins are its M9 straps, ``VDD`` and ``VSS``. The static
+IR analysis assumes one bump per rail every 50 um in both directions on
+M9, centred on the die, which chip integration must confirm. The feed
+points of the analysis are listed in the top's sign-off configuration,
+written by ``make bump-sources``. The drop budget is 1% inside a tile and
+2% from the bumps to the tile pins. Sign-off reads 0.31% in the tile and
+1.33% in the top, worst at the w-term table (``make signoff`` run of
+commit dd92221).
+
+The power at the bench's sustained workload is 155.5 mW at the typical
+corner, by sign-off's power check with the bench's activity, with each
+256x128 SRAM at 3 mW and the 256x64 SRAM at 1.5 mW as the specification
+assumes.
+
+Timing models
+-------------
+
+The Liberty views are written at the slow (SS, 0.63 V, 100 C), typical
+and fast corners, each in a session with only its own corner loaded. The
+kit's SRAM models are typical only. Sign-off times every path through an
+SRAM at every corner from that model with a 10% derate, so the slacks of
+those paths, and the SRAMs' clock-to-output inside the macro's views, are
+estimates.
 
 Resets and test
 ---------------
 
 ``rst_n`` and ``cfg_rst_n`` may be asserted asynchronously and must be
-released while their clock runs. For test, ``scan_mode`` bypasses both
-reset synchronizers and ``scan_en`` selects shift. Ten chains leave the
+released while their clock runs. Each acts on its own domain alone. From
+the assertion of a reset until its synchronizer releases it, ``in_ready``,
+``out_valid`` or ``cfg_ack`` of that domain stays low, so no transfer is
+offered or taken. For test, ``scan_mode`` bypasses both reset
+synchronizers, so the tester controls reset, and ``scan_en`` selects
+shift and opens every clock gate. Shift runs at 100 MHz on both clocks. Ten chains leave the
 macro: chains 0 to 7 run through two tiles each, chain 8 holds the top's
 ``clk`` flops and chain 9 its ``cfg_clk`` flops.
