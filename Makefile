@@ -42,7 +42,7 @@ top-early-synth: tile-views $(BUILD)/synth/dgr_top/dgr_top.v
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the checks that it does not make. Each step runs even when an earlier one
 # failed, and the last line counts the failures.
-SIGNOFF_STEPS := signoff-build signoff-tile signoff-top tile-check tile-reports top-floorplan-check top-flat-timing top-insertion top-check top-outline top-ir-columns \
+SIGNOFF_STEPS := signoff-build signoff-tile signoff-top tile-check tile-reports top-floorplan-check top-flat-timing top-insertion top-accfile top-check top-outline top-ir-columns views-check \
 	signoff-scan-tile signoff-scan-top xcheck
 
 .PHONY: signoff signoff-build signoff-tile signoff-top signoff-scan-tile signoff-scan-top

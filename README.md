@@ -23,8 +23,9 @@ specification, section RTL freeze).
 
 ## Targets and results
 
-Figures are from the runs of commit 5a3b97e
-(`runs/dgr_top/balanced_columns.rst`) unless the table names another run.
+Figures are from the `make signoff` run of commit dd92221
+(`runs/release_1_0.rst`), which gave the same figures as the runs of
+commit 5a3b97e recorded in `runs/dgr_top/balanced_columns.rst`.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -43,6 +44,15 @@ Figures are from the runs of commit 5a3b97e
 | Die area | at most 105,000 um2 block, 3,800 um2 tile | 94,732 um2, 3,721.9 um2 | sign-off goals |
 | Size | tile about 11,400 cells, top about 11,000 (planned size corrected at the first synthesis) | tile 11,480 and top 10,863 synthesized; 222,618 placed in the block | `doc/integration.rst` |
 | Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS | `runs/signoff.csv` |
+
+## Release 1.0
+
+Release 1.0 is the design at commit dd92221, built from a clean checkout
+and signed off by one `make signoff` run and by the sign-off command's
+release run on both levels (`runs/release_1_0.rst`, with the checksums
+of the views). Every target above is met and nothing is open. The hand-off
+views are built by `make views` and read back by `make views-check`. What
+chip integration receives and must provide is in `doc/integration.rst`.
 
 ## Repository
 
@@ -73,8 +83,10 @@ equivalence tools named in `tools/README.rst`. Build output goes to
 | `make test` | model tests, both benches on the RTL, the top bench at CHANNELS 2, 4 and 6 |
 | `make check` | what CI runs: `make test`, sign-off's lock, design, bench, mutant and coverage checks of both levels, the tile through placement with its floorplan, scan and SLVT checks, equivalence of the placed tile to the RTL, early sign-off of both levels, and the top's floorplan check |
 | `make tile-final`, `make top-final` | each level to GDS |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at three corners, netlist, SPEF and the constraints of both modes |
-| `make signoff` | both levels from an empty build folder to GDS and views, the whole sign-off of the tile and then the top, and the project's own checks: the top's floorplan, flat timing, insertion delay and skew, channels, SLVT share, outline, drop at the SRAMs, scan shift through the routed netlists and the four-state reset check |
+| `make views` | the hand-off views of both levels in `build/views/LEVEL`: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the constraints of both modes, with SHA256SUMS |
+| `make views-check` | reads the views back: each level's LEF and Liberty placed as a macro, its netlist, SPEF and constraints timed at both corners |
+| `make top-insertion`, `make top-accfile` | clock arrival by tile instance, and the accumulator-file slacks of every instance, in the routed block at both corners |
+| `make signoff` | both levels from an empty build folder to GDS and views, the whole sign-off of the tile and then the top, and the project's own checks: the top's floorplan, flat timing, insertion delay and skew, channels, SLVT share, outline, drop at the SRAMs, accumulator-file slacks, read-back of the views, scan shift through the routed netlists and the four-state reset check |
 | `make top-congestion-map`, `make top-crossings` | the M6 load per global-route cell as a picture, and the nets crossing each SRAM and channel |
 | `make scan-shift-tile`, `make xcheck` | the project's scan shift and four-state reset checks |
 
