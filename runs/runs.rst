@@ -149,3 +149,13 @@ tile abstract are estimates.
      - 0 beyond stock
      - die 94,732 um2, cells 2,632 um2
      - ``dgr_top/balanced_columns.rst`` (SIGNOFF PASS)
+   * - release 1.0, clean clone, ``make signoff`` and release runs
+     - dd92221
+     - GDS, views, whole sign-off with release bars
+     - +38.4 (flat +14.5)
+     - 0
+     - +9.3 (flat +9.0)
+     - 0
+     - 0 beyond stock
+     - die 94,732 um2
+     - ``release_1_0.rst`` (SIGNOFF PASS, both levels)
