@@ -31,3 +31,25 @@ $(BUILD)/synth/$(2)/$(1).v: $$(call design_value,$(1),files) $$(call design_valu
 	@grep -E "FLOW-04[0-6]|OUT-012" $$(@D)/synth.log
 	@$(PYTHON) scripts/slvt_share.py $$@ | tee $$(@D)/counts.txt; test $$$${PIPESTATUS[0]} -le 1
 endef
+
+# Release 1.1: the patched top from its copy of the sources, with the
+# release's settings. It runs again only when the inputs change in content.
+ECO1_SYNTH := $(BUILD)/synth/dgr_top_eco1
+ECO1_SYNTH_FILES = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/designs/dgr_top.json)
+
+.PHONY: eco1-synth
+eco1-synth: eco1-sources $(dgr_top_MACRO_SLOW_LIBS)
+	mkdir -p $(ECO1_SYNTH)
+	@files="$(ECO1_SYNTH_FILES)"; \
+	inputs=$$(cat $$files $(call design_value,dgr_top,flow.sdc) tools/synth.tcl $(dgr_top_MACRO_SLOW_LIBS) | sha256sum | cut -c1-16); \
+	if [ -f $(ECO1_SYNTH)/dgr_top.v ] && [ "$$inputs" = "$$(cat $(ECO1_SYNTH)/inputs 2>/dev/null)" ]; then \
+	  echo "synthesis of the patched top is up to date"; exit 0; fi; \
+	rm -f $(ECO1_SYNTH)/dgr_top.v $(ECO1_SYNTH)/inputs; \
+	echo "synthesis of the patched top into $(ECO1_SYNTH)/dgr_top.v"; \
+	SYNTH_TOP=dgr_top SYNTH_OUT=$(ECO1_SYNTH) SYNTH_THREADS=$(THREADS) SYNTH_FILES="$$files" SYNTH_DEFINES="" \
+	SYNTH_SDC="$(call design_value,dgr_top,flow.sdc)" SYNTH_LIBS="$(SLOW_LIBS) $(dgr_top_MACRO_SLOW_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  $(SYNTH_EXE) tools/synth.tcl > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }; \
+	grep -E "FLOW-04[0-6]|OUT-012" $(ECO1_SYNTH)/synth.log; \
+	echo $$inputs > $(ECO1_SYNTH)/inputs
+	@$(PYTHON) scripts/slvt_share.py $(ECO1_SYNTH)/dgr_top.v | tee $(ECO1_SYNTH)/counts.txt; test $${PIPESTATUS[0]} -le 1
