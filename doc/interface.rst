@@ -282,16 +282,26 @@ cycles.
      - ``PASSES_DONE``
      - RO
      - Passes whose visibilities have all entered the output buffer
+   * - ``0x008``
+     - ``OUTPUT_STALLS``
+     - RO
+     - Rising ``clk`` edges at which ``out_valid`` is high and
+       ``out_ready`` is low (new in release 1.1)
    * - ``0x400`` to ``0x5FF``
      - ``WTERM``
      - RW
      - w-term table; address ``0x400 + a`` holds n of pixel ``2a`` in
        ``[15:0]`` and of pixel ``2a + 1`` in ``[31:16]``
 
-Every counter is 16 bits wide in ``[15:0]``, stops at 65,535 and is
-cleared by a compute reset. ``CONTROL`` and the counters are held in the
-compute domain, so a compute reset clears them and a configuration reset
-does not. ``STATUS[0]`` (idle) is 1 when no pass is queued or running and no held
+Every counter is 16 bits wide in ``[15:0]``, reads 0 in ``[31:16]``,
+stops at 65,535 and is cleared by a compute reset. ``CONTROL`` and the
+counters are held in the compute domain, so a compute reset clears them
+and a configuration reset does not. ``OUTPUT_STALLS`` is incremented at
+the stalled edge itself, so the count includes it from the next cycle on.
+While the compute reset is asserted ``out_valid`` is low, and no edge is
+counted. Addresses ``0x009`` to
+``0x3FF`` and ``0x600`` to ``0xFFF`` are unmapped. Up to release 1.0,
+``0x008`` was unmapped as well. ``STATUS[0]`` (idle) is 1 when no pass is queued or running and no held
 drain is pending. Collection of the last drain may still be going on.
 
 The access completes with ``cfg_error`` set, and changes nothing, in these
