@@ -59,17 +59,19 @@ sim-top-channels:
 # four-state reset check: the design's files and one own bench, from unknown registers
 XCHECK_FILES = import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"] + sys.argv[2:]))
 
+# $(3) is a copy of the sources to take the design and bench from, and $(4) the run's name, both optional
 define xcheck_run
 	@mkdir -p $(SIM_BUILD)/xcheck
-	@$(PYTHON) -c '$(XCHECK_FILES)' designs/$(1).json tb/dgr_tb_pkg.sv tb/$(2).sv > $(SIM_BUILD)/xcheck/$(1).f
-	@for model in $(SIM_MODELS); do echo "-v $$model" >> $(SIM_BUILD)/xcheck/$(1).f; done
-	@poppy sim -f $(SIM_BUILD)/xcheck/$(1).f --top $(2) --timescale 1ns/1ps --threads $(SIM_THREADS) \
-	  --cache $(SIM_BUILD)/cache --seed $(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/xcheck/$(1).log 2>&1; \
+	@$(PYTHON) -c '$(XCHECK_FILES)' $(addsuffix /,$(3))designs/$(1).json $(addsuffix /,$(3))tb/dgr_tb_pkg.sv $(addsuffix /,$(3))tb/$(2).sv \
+	  > $(SIM_BUILD)/xcheck/$(or $(4),$(1)).f
+	@for model in $(SIM_MODELS); do echo "-v $$model" >> $(SIM_BUILD)/xcheck/$(or $(4),$(1)).f; done
+	@poppy sim -f $(SIM_BUILD)/xcheck/$(or $(4),$(1)).f --top $(2) --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	  --cache $(SIM_BUILD)/cache --seed $(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/xcheck/$(or $(4),$(1)).log 2>&1; \
 	status=$$?; \
-	if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $(SIM_BUILD)/xcheck/$(1).log | tail -n 1)" = "BENCH PASS" ]; then \
-	  echo "PASS  xcheck $(1)"; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $(SIM_BUILD)/xcheck/$(or $(4),$(1)).log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "PASS  xcheck $(or $(4),$(1))"; \
 	else \
-	  echo "FAIL  xcheck $(1), see $(SIM_BUILD)/xcheck/$(1).log"; grep -m 5 ERROR $(SIM_BUILD)/xcheck/$(1).log; exit 1; \
+	  echo "FAIL  xcheck $(or $(4),$(1)), see $(SIM_BUILD)/xcheck/$(or $(4),$(1)).log"; grep -m 5 ERROR $(SIM_BUILD)/xcheck/$(or $(4),$(1)).log; exit 1; \
 	fi
 endef
 
@@ -86,6 +88,8 @@ xcheck-top:
 # scan shift through every chain of a stitched netlist, with the kit's cell models and no timing
 SCAN_TILE_NETLIST ?= $(BUILD)/dgr_tile/dgr_tile_placed.v
 SCAN_TOP_NETLIST ?= $(BUILD)/dgr_top/dgr_top_placed.v
+SCAN_TOP_OUT ?= $(BUILD)/verif/scan_top
+SCAN_TOP_OPTIONS ?=
 
 define scan_run
 	@poppy sim -f $(1)/run.f --top dgr_scan_tb --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) \
@@ -112,8 +116,8 @@ scan-shift-top:
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TILE_NETLIST) --top dgr_top \
 	  --clock clk --clock cfg_clk --hold scan_en=1 --hold scan_mode=1 --hold rst_n=1 --hold cfg_rst_n=1 \
 	  --unscanned 'u_reset_sync.*' --unscanned 'u_cfg_reset_sync.*' \
-	  --model tb/models/fakeram_256x128.v --model tb/models/fakeram_256x64.v --out $(BUILD)/verif/scan_top
-	$(call scan_run,$(BUILD)/verif/scan_top)
+	  --model tb/models/fakeram_256x128.v --model tb/models/fakeram_256x64.v --out $(SCAN_TOP_OUT) $(SCAN_TOP_OPTIONS)
+	$(call scan_run,$(SCAN_TOP_OUT))
 
 # the bench as sign-off runs it, once signoff/NAME.toml exists
 bench:
