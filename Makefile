@@ -2,7 +2,8 @@
 #
 #   make test       model tests, both benches on RTL, CHANNELS regression
 #   make place      both levels through placement
-#   make signoff    every level from a clean checkout to GDS, then sign-off
+#   make signoff    every level from a clean checkout to GDS, the ECO of release 1.1
+#                   included, then sign-off
 #   make views      hand-off views of the routed macro
 
 SHELL := /bin/bash
@@ -23,7 +24,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # continuous integration, step by step (.ci/run runs each one and counts)
-CHECK_STEPS := test function-tile function-top tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth top-floorplan-check
+CHECK_STEPS := test function-tile function-top-and-eco1 tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth top-floorplan-check
 
 .PHONY: check check-steps function-tile function-top top-early-synth
 check: $(CHECK_STEPS)
@@ -42,8 +43,9 @@ top-early-synth: tile-views $(BUILD)/synth/dgr_top/dgr_top.v
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the checks that it does not make. Each step runs even when an earlier one
 # failed, and the last line counts the failures.
-SIGNOFF_STEPS := signoff-build signoff-tile signoff-top tile-check tile-reports top-floorplan-check top-flat-timing top-insertion top-accfile top-check top-outline top-ir-columns views-check \
-	signoff-scan-tile signoff-scan-top xcheck
+SIGNOFF_STEPS := signoff-build signoff-tile signoff-top signoff-eco1 tile-check tile-reports top-floorplan-check top-flat-timing top-insertion top-accfile top-check top-outline top-ir-columns views-check \
+	eco1-floorplan-check eco1-flat-timing eco1-insertion eco1-ir-columns eco1-views-check \
+	signoff-scan-tile signoff-scan-top eco1-scan-shift xcheck eco1-xcheck
 
 .PHONY: signoff signoff-build signoff-tile signoff-top signoff-scan-tile signoff-scan-top
 signoff:
@@ -53,7 +55,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
 signoff-build: clean
-	$(MAKE) --no-print-directory tile-final tile-views tile-routed-picture top-final top-routed-picture views
+	$(MAKE) --no-print-directory tile-final tile-views tile-routed-picture top-final top-routed-picture views eco1-final eco1-picture eco1-views
 
 signoff-tile:
 	signoff run signoff/dgr_tile.toml -j $(THREADS) --record --out $(BUILD)/signoff/dgr_tile

@@ -8,7 +8,8 @@ run that covers it. Findings DR-1 to DR-8 come from the first review and
 R2-1 to R2-6 from the second. The floorplan was later revised to balance
 the SRAM columns and bring the block near to square. DR-9 to DR-12 come
 from a review of that revision in the plan, and R3 findings from a
-reading of its derivation in the specification.
+reading of its derivation in the specification. R4 findings come from a
+review of the plan of release 1.1 (the output-stall counter and its ECO).
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +209,67 @@ reading of its derivation in the specification.
      - No change. The ceiling is twice the statement of work's estimate
        of 12,000, and the top's count stands well under it.
      - Sign-off cell count of the top.
+   * - R4-1
+     - The ECO takes the filler cells out and puts them back, so every
+       filler would count as removed and added in the frozen placement
+       check and in the cell bounds.
+     - high
+     - No change. The frozen comparison leaves fill out of placement and
+       of the cell figures (release 1.1's run counts 289 cells added and
+       99 removed). Fill is still removed and put back whole, because new
+       cells may land anywhere in the spine's rows.
+     - Sign-off of release 1.1, ``frozen`` and ``goals``.
+   * - R4-2
+     - The new scan segment starts on a chain flop's output net, which
+       the repair may not touch. With the new flops on a later leaf, hold
+       on that shift path at the fast corner could go below 0 and stay.
+     - high
+     - No change. Sign-off times this path in mode ``shift`` at every
+       corner. Should it miss, the chain flop's output net must be given
+       to the repair, which release 1.1 did not need.
+     - Sign-off of release 1.1, hold in mode ``shift`` at the fast
+       corner; scan shift simulation of the ECO's netlist.
+   * - R4-3
+     - The leaf that takes the 16 new flops loads every existing sink on
+       it later, and the latest leaf pushes insertion delay and skew the
+       wrong way; nothing rechecked them.
+     - medium
+     - Insertion delay, skew and clock slew are judged again on the ECO's
+       database. The leaf's limit stays at the largest leaf plus 16, and
+       the latest leaf is kept, because ``out_ready`` and the counter's
+       own paths need the late arrival.
+     - ``make eco1-insertion``; sign-off ``clocks`` and ``electrical`` of
+       release 1.1.
+   * - R4-4
+     - The bound of 110 removed cells did not follow from the plan's
+       numbers; a read mux of 16 bits suggests 150 or more.
+     - medium
+     - The count is taken from the release database: releasing the 17
+       data pins leaves 99 cells that drive nothing. The plan now says
+       so, and the bound stays at 110.
+     - Sign-off of release 1.1, ``goals`` (cells removed).
+   * - R4-5
+     - V7 carries only supply vias above the signal layers, yet was left
+       out of the frozen layers.
+     - medium
+     - V7 is frozen with M8, V8 and M9. The lower grid shares its layers
+       with signal wires and is judged by the grid and drop checks.
+     - Sign-off of release 1.1, ``frozen``, ``grid`` and ``ir``.
+   * - R4-6
+     - ``out_ready``'s port buffer now also drives the counter's enable,
+       and the existing selects of the output registers on that net were
+       not timed again.
+     - medium
+     - Every path is timed again at sign-off on the ECO's database; the
+       port buffer is a start cell and stays as it is.
+     - Sign-off of release 1.1, ``slack``; ``make eco1-flat-timing``.
+   * - R4-7
+     - The placement window reached y = 55 um against a stated distance of
+       40 um, a write to ``0x008`` still fails although the text said the
+       address was no longer an error, and the cell bound had no room for
+       antenna diodes.
+     - low
+     - Text corrected (a read at ``0x008`` is no longer an error). The kit
+       has no antenna rules, so no diode is added.
+     - Sign-off of release 1.1, ``antenna`` (not applicable) and
+       ``goals``.

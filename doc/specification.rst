@@ -657,3 +657,130 @@ The RTL is frozen from the commit that declares it in the README. Both
 benches then covered more than 99% of the RTL's lines and branches. After
 the freeze an RTL change needs a reason from a report, a review or a
 failing test, and CI runs the coverage check on every landing.
+
+Release 1.1: output-stall counter
+---------------------------------
+
+Release 1.1 adds the read-only register ``OUTPUT_STALLS`` at word address
+``0x008``. It counts the rising ``clk`` edges at which ``out_valid`` is high
+and ``out_ready`` is low, so that a visibility consumer that holds the
+output link can be measured. The register is given in the interface
+document (section Register port). Release 1.0 is the design at commit
+dd92221, and the change is made as an ECO on its routed top. The tile is
+not touched.
+
+RTL. ``dgr_top`` forms ``output_stall = out_valid && !out_ready`` and
+passes it to the register block, where it is the event of a sixth counter
+in ``dgr_regs_core``. Like the other counters it is 16 bits wide,
+saturates at 65,535 and is cleared by the compute reset. The read
+decode gains address ``0x008``, so a read there is no longer an error. A
+write there still completes with ``cfg_error``. The
+change stands in ``eco/`` as a patch, together with the bench's new checks,
+and make applies both to a copy of the release sources. The model has no
+timing of the output link, so it has no such counter.
+
+Timing. ``out_ready`` now also reaches the counter's enable, besides the
+selects of the three output registers. The port keeps its budget of 470
+ps outside the block, which leaves ``943 - 28 - 470 = 445`` ps for the
+port buffer, an inverter, the enable gate with its fan-out of 16 and the
+counter's increment mux. The counter stands in the spine within about 55
+um of the ``out_`` pins, so the path is about 250 ps at the slow corner.
+The increment itself runs from registered state and has the whole period.
+
+ECO plan
+~~~~~~~~
+
+The ECO runs on release 1.0's routed top database, which make first
+rebuilds from the unchanged release scripts.
+
+Cone. The patched RTL is synthesized with the release's settings. Its
+netlist gives the fan-in cones of the registers that the change adds or
+alters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers
+     - Why
+   * - ``u_regs.u_core.counter[95:80]`` (16, new)
+     - the ``OUTPUT_STALLS`` counter
+   * - ``u_regs.u_core.response_data[15:0]`` (16)
+     - the read data gains the word at ``0x008``
+   * - ``u_regs.u_core.response_error`` (1)
+     - ``0x008`` is no longer unmapped
+
+``response_data[31:16]`` reads 0 at ``0x008``, as it did at any unmapped
+address, and the write decode of ``CONTROL``, the acknowledge and the
+w-term sequence do not change, so their logic stays. Synthesis maps the
+whole netlist afresh, so no structural difference tells which cones
+changed. The list above follows from the RTL, and the equivalence check of
+the final netlist against the patched synthesis shows whether it is whole.
+The cones hold 272 combinational cells and 288 nets (the flops' outputs
+included). Their inputs are the register port's held request, the
+compute-domain state, the six counters, the w-term table's read data,
+``reset_pipe_n[1]``, the output link's occupancy and ``out_ready``, which
+is taken behind its port buffer.
+
+Removal. The changed registers' data pins leave their old nets, and every
+cell that then drives nothing is removed, back to registers, ports and
+macros. Counted on the release database, releasing the 17 data pins
+leaves 99 such cells. Most of the read decode is shared with the bits
+that stay, so it is not removed.
+
+Placement. Every start cell is locked. The filler cells are taken out, the
+new cells start at the mean place of the pins that they reach, and
+detailed placement puts them into free sites of the spine's rows, beside
+the register block and the output link (x from 143 to 168 um, y from 10 to
+55 um). The fill is put back at the end.
+
+Scan. The 16 new flops are scan flops (``SDFH``) on ``scan_en``. They join
+chain 8, the top's own ``clk`` chain, in order along x, after the chain
+flop nearest to their mean place. Chain 8 grows from 3,398 to 3,414 flops,
+and the other chains do not change.
+
+Clock. The new flops join existing leaves of the ``clk`` tree, no new
+clock buffer is added and no tree cell moves. Of the leaves whose buffer
+stands within 30 um of the new flops, the one with the latest arrival
+takes them, up to the largest leaf's sink count plus 16. Counter to
+counter paths then see no skew, and ``out_ready`` is captured late rather
+than early against its budget.
+
+Repair and routing. Every net whose pins change loses its wires and is
+routed again by incremental global and detailed routing. The repair then
+runs on the routed wires, with every start cell and net held untouchable,
+so that only new cells are sized or buffered. Any net of a new cell is
+routed again after it. Antennas are checked, and the fill is put back.
+
+Frozen. The ports, pins and their order, the outline, the place of every
+start cell that stays, the clock tree (its cells, places and sinks) and
+the top of the supply grid (V7, M8, V8 and M9) must be those of release
+1.0. The lower grid shares its layers with signal wires, and the grid and
+drop checks judge it.
+The exceptions are the removed cells (placement) and the 16 new flops
+(clock tree sinks). Expected counts, which bound the ECO in its sign-off
+configuration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells added
+     - 308
+     - 16 flops and 272 cone cells, and up to 20 repair buffers (the kit
+       has no antenna rules, so no diodes)
+   * - cells removed
+     - 110
+     - the 99 cells of the old cones, counted on the release database
+   * - cells moved
+     - 0
+     - start cells are locked
+   * - cells resized
+     - 0
+     - start cells are untouchable in the repair
+   * - nets rerouted
+     - 800
+     - about 290 new nets, 200 cone inputs and 200 old or spliced nets

@@ -59,35 +59,37 @@ top-crossings: top-global-route
 # Routed reports: flat timing of every mode, and the clock's insertion delay
 # and skew down to every flop, tiles included. Each corner and mode is a
 # session of its own (about five minutes), and the sessions run side by side.
+TOP_DATABASE := $(TOP_BUILD)/results
 TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_LOGS := $(TOP_BUILD)/logs
 TOP_SRAM_LIBS := $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram_256x64.lib
 TOP_SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
-TOP_FLAT = FLAT_TOP_NETLIST=$(TOP_BUILD)/results/6_final.v FLAT_TOP_SPEF=$(TOP_BUILD)/results/6_final.spef \
+TOP_FLAT = FLAT_TOP_NETLIST=$(TOP_DATABASE)/6_final.v FLAT_TOP_SPEF=$(TOP_DATABASE)/6_final.spef \
 	FLAT_TILE_NETLIST=$(BUILD)/dgr_tile/results/6_final.v FLAT_TILE_SPEF=$(BUILD)/dgr_tile/results/6_final.spef
 top_flat_libs = libs="$(SLOW_LIBS) $(TOP_SRAM_LIBS)"; [ $$corner = slow ] || libs="$(FAST_LIBS) $(TOP_SRAM_LIBS)"
 top_flat_wait = failed=0; for job in $$jobs; do wait $$job || failed=1; done; [ $$failed = 0 ]
 
 .PHONY: top-flat-timing top-insertion top-check top-outline
 top-flat-timing:
-	mkdir -p $(TOP_REPORTS) $(TOP_BUILD)/logs
+	mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
 	jobs=""; for mode in func shift; do for corner in slow fast; do \
 	  $(top_flat_libs); \
 	  $(TOP_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_MODE=$$mode FLAT_SDC=constraints/$(TOP)_$$mode.sdc \
 	    FLAT_REPORT=$(TOP_REPORTS)/flat_$${mode}_$$corner.txt \
-	    sta -no_splash -exit scripts/flat_timing.tcl > $(TOP_BUILD)/logs/flat_$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
-	done; done; $(top_flat_wait) || { cat $(TOP_REPORTS)/flat_*_*[wt].txt 2>/dev/null; grep -h "^Error" $(TOP_BUILD)/logs/flat_*.log; exit 1; }
+	    sta -no_splash -exit scripts/flat_timing.tcl > $(TOP_LOGS)/flat_$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; $(top_flat_wait) || { cat $(TOP_REPORTS)/flat_*_*[wt].txt 2>/dev/null; grep -h "^Error" $(TOP_LOGS)/flat_*.log; exit 1; }
 	@printf '%-6s %-6s %9s %10s %9s %10s  %s\n' mode corner setup setup_tns hold hold_tns verdict
 	@cat $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_REPORTS)/flat_$(mode)_$(corner).txt))
 
 # the specification's 595 ps of insertion delay and 100 ps of skew
 top-insertion:
-	mkdir -p $(TOP_REPORTS) $(TOP_BUILD)/logs
+	mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
 	jobs=""; for corner in slow fast; do \
 	  $(top_flat_libs); \
 	  $(TOP_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/$(TOP)_func.sdc \
 	    INSERTION_LIMIT=595 SKEW_LIMIT=100 FLAT_REPORT=$(TOP_REPORTS)/insertion_$$corner.txt \
-	    sta -no_splash -exit scripts/clock_insertion.tcl > $(TOP_BUILD)/logs/insertion_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
-	done; $(top_flat_wait) || { grep -h "^Error" $(TOP_BUILD)/logs/insertion_*.log; exit 1; }
+	    sta -no_splash -exit scripts/clock_insertion.tcl > $(TOP_LOGS)/insertion_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; $(top_flat_wait) || { grep -h "^Error" $(TOP_LOGS)/insertion_*.log; exit 1; }
 	@cat $(TOP_REPORTS)/insertion_slow.txt $(TOP_REPORTS)/insertion_fast.txt
 
 # channel widths and the SLVT share of the routed top and tile
@@ -115,22 +117,25 @@ top-congestion-map: top-global-route
 
 # static drop at the SRAMs' supply pins, from the top's sign-off run
 .PHONY: top-ir-columns
+TOP_SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)
 top-ir-columns:
-	$(PYTHON) scripts/ir_columns.py --ir-dir $(BUILD)/signoff/$(TOP)/ir --limit-pct 2.0
+	$(PYTHON) scripts/ir_columns.py --ir-dir $(TOP_SIGNOFF_RUN)/ir --limit-pct 2.0
 
 # sign-off's feed points, one bump per rail every 50 um on the nearest M9 strap
 .PHONY: bump-sources
 bump-sources: top-floorplan-check
-	$(PYTHON) scripts/bump_sources.py --def $(TOP_BUILD)/$(TOP)_floorplan.def --config signoff/$(TOP).toml
+	for config in signoff/$(TOP).toml signoff/$(TOP)_eco1.toml; do \
+	  $(PYTHON) scripts/bump_sources.py --def $(TOP_BUILD)/$(TOP)_floorplan.def --config $$config || exit 1; \
+	done
 
 # accumulator-file ports of every tile instance, in the block's context
 .PHONY: top-accfile
 top-accfile:
-	mkdir -p $(TOP_REPORTS) $(TOP_BUILD)/logs
+	mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
 	jobs=""; for corner in slow fast; do \
 	  $(top_flat_libs); \
 	  $(TOP_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/$(TOP)_func.sdc \
 	    FLAT_REPORT=$(TOP_REPORTS)/accfile_$$corner.txt \
-	    sta -no_splash -exit scripts/accfile_block.tcl > $(TOP_BUILD)/logs/accfile_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
-	done; $(top_flat_wait) || { grep -h "^Error" $(TOP_BUILD)/logs/accfile_*.log; exit 1; }
+	    sta -no_splash -exit scripts/accfile_block.tcl > $(TOP_LOGS)/accfile_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; $(top_flat_wait) || { grep -h "^Error" $(TOP_LOGS)/accfile_*.log; exit 1; }
 	@cat $(TOP_REPORTS)/accfile_slow.txt $(TOP_REPORTS)/accfile_fast.txt

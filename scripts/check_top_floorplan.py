@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the top's floorplan (DEF) to the specification: macro slots and orientations, pin edges, supply layers."""
+"""Holds the top's floorplan or routed layout (DEF) to the specification: macro slots and orientations, pin edges, supply layers."""
 
 import argparse
 import re
@@ -191,7 +191,7 @@ def check_supply(report, layout, spine, sram_width):
 def main():
     parser = argparse.ArgumentParser(description=__doc__,
                                      epilog="Exit status 0 when every item passes, 1 when one fails, 2 when an input can't be read.")
-    parser.add_argument("--def", dest="def_file", required=True, help="floorplan or placed layout of the top")
+    parser.add_argument("--def", dest="def_file", required=True, help="floorplan, placed or routed layout of the top")
     parser.add_argument("--config", nargs="+", required=True, help="the flow's config.mk")
     parser.add_argument("--sram-width", type=float, default=16.72)
     parser.add_argument("--top-layer", default="M7")

@@ -527,6 +527,33 @@ def write_harness(path, module, chains, clocks, holds, scan_in, scan_out):
         handle.write("\n".join(lines))
 
 
+def compare_lengths(options, directions, lengths):
+    """Chain lengths against the reference netlist's, plus the flip-flops added to each chain."""
+    added = {}
+    for item in options.added:
+        chain, _, count = item.partition("=")
+        added[int(chain)] = int(count)
+    reference = Design(read_netlists([options.reference] + options.netlist[1:]), directions)
+    if options.top not in reference.modules:
+        raise NetlistError(f"no module {options.top} in {options.reference}")
+    outputs = list(reversed(reference.modules[options.top].bits(options.scan_out)))
+    if len(outputs) != len(lengths):
+        raise NetlistError(f"{len(lengths)} chains, the reference has {len(outputs)}")
+    if any(chain not in range(len(lengths)) for chain in added):
+        raise NetlistError(f"--added names a chain outside 0 to {len(lengths) - 1}")
+    lines = []
+    wrong = []
+    for index, output_bit in enumerate(outputs):
+        _, known, _, _ = reference.trace(options.top, output_bit, options.scan_in)
+        expected = known + added.get(index, 0)
+        good = lengths[index] == expected
+        lines.append(f"chain {index}: {lengths[index]} flops, expected {expected} "
+                     f"(reference {known} + {added.get(index, 0)}), {'PASS' if good else 'FAIL'}")
+        if not good:
+            wrong.append(str(index))
+    return lines, wrong
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", action="append", required=True, help="stitched netlist, repeated for blocks")
@@ -540,9 +567,15 @@ def main():
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--model", action="append", default=[], help="model of a macro, added to the run")
+    parser.add_argument("--reference", help="netlist of the same top in an earlier release, in place of the first "
+                        "--netlist, whose chains give the expected lengths")
+    parser.add_argument("--added", action="append", default=[],
+                        help="CHAIN=COUNT, flip-flops that a chain holds beyond the reference's")
     parser.add_argument("--bench", default="tb/dgr_scan_tb.sv")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
+    if options.added and not options.reference:
+        parser.error("--added needs --reference")
 
     os.makedirs(options.out, exist_ok=True)
     report = []
@@ -581,6 +614,12 @@ def main():
                           f"clocked by {', '.join(sources)}")
             if len(sources) != 1 or sources[0] not in options.clock:
                 raise NetlistError(f"chain {index} is clocked by {', '.join(sources)}, not by one clock port")
+
+        if options.reference:
+            lines, wrong = compare_lengths(options, directions, lengths)
+            report.extend(lines)
+            if wrong:
+                raise NetlistError(f"chain {', '.join(wrong)} differs in length from {options.reference}")
 
         every = design.flops(options.top)
         unchained = [flop for flop in every if flop not in chained]
