@@ -274,9 +274,17 @@ every tile's netlist and parasitics, the ``make signoff`` run of commit
 dd92221) each instance gives the figures below. Every path of the file
 starts and ends inside one tile on the tile's own clock tree, so the
 block's arrival at each tile shifts both ends alike, and the instances
-agree with each other to 0.1 ps. Hold reads up to 6.3 ps more in the
-block than for the tile alone. The cause of that difference was not
-traced.
+agree with each other to 0.1 ps. Timed alone in the same static timer,
+the tile gives exactly the block's hold figures. In the block the clock
+reaches the launching flop 122 ps later and the capturing flop 140 ps
+later, and 18.3 ps more clock reconvergence pessimism removal cancels the
+derate on the longer common path. The tile-alone table above comes from
+the router's timer, which shortens a cell's early delay where two of its
+inputs share a net. In the read mux an OA332 has A2 and A3 on one net,
+so a path reads up to 14.9 ps less hold there than in the static timer
+(128.8 against 143.7 ps). The block's hold figures on such paths are
+therefore up to 15 ps optimistic, against margins over 120 ps at the slow
+corner and 37 ps at the fast one.
 
 .. list-table:: Accumulator-file ports in the block, slow corner (SS 0.63 V 100 C): setup / hold slack (ps)
    :header-rows: 1

@@ -100,11 +100,16 @@ parasitics (``make top-flat-timing``, ps):
      - +5,622.4
      - +8.8
 
-The worst setup path lies inside a tile (``u_tile_2_3`` to
-``u_tile_1_3/multiplier[0].cmul.real_sine[17]``), as in the tile's own run
-(+34.5 ps). In flat timing the port budgets count from the mean arrival of
-every register, tiles included (322 ps slow), while sign-off counts only
-the top's own (257 ps), so the port paths read 65 ps worse flat.
+This record first named the worst setup path as one from ``u_tile_2_3``
+to ``u_tile_1_3/multiplier[0].cmul.real_sine[17]``, which would join two
+tiles. That layout's database no longer exists, so the statement could
+not be checked again, and it is withdrawn. The likeliest cause is that the
+path list shows the same path in all sixteen instances, nearly tied, and
+the two ends were read from different rows. No functional path joins
+two tiles. Only the scan chain passes from one tile to the next. In flat
+timing the port budgets count from the mean arrival of every register,
+tiles included (322 ps slow), while sign-off counts only the top's own
+(257 ps), so the port paths read 65 ps worse flat.
 
 Insertion delay and skew, from the ``clk`` pin to every flop of the compute
 domain, tiles included (``make top-insertion``, late arrivals with the 5%
@@ -206,3 +211,106 @@ Not checked
 
 The deck of the ``drc`` check ran on 206 of the die's 1,026 windows, as
 sign-off draws them.
+
+Worst flat paths of release 1.0
+-------------------------------
+
+The routed databases of the ``make signoff`` run of release 1.0 (commit
+dd92221) were timed flat again, with every tile's netlist and parasitics,
+in each mode at each corner (``make top-flat-timing``, whose paths report
+now names the tile instance or level of each end). Slacks in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 8 30 34 8 14
+
+   * - Mode
+     - Corner
+     - Check
+     - Start
+     - End
+     - Slack
+     - Where
+   * - func
+     - slow
+     - setup
+     - ``out_ready``
+     - ``u_link_out.word[253]``
+     - +14.5
+     - top, input port
+   * - func
+     - slow
+     - hold
+     - ``u_tile_0_0/operand_sample[38]``
+     - ``u_tile_0_0/multiplier[1].cmul.imag_sine[1]`` (SI)
+     - +23.4
+     - one tile, scan
+   * - func
+     - fast
+     - setup
+     - ``out_ready``
+     - ``u_link_out.word[253]``
+     - +204.6
+     - top, input port
+   * - func
+     - fast
+     - hold
+     - ``u_tile_0_0/operand_sample[53]``
+     - ``u_tile_0_0/multiplier[1].cmul.real_cosine[6]`` (SI)
+     - +9.0
+     - one tile, scan
+   * - shift
+     - slow
+     - setup
+     - ``in_valid``
+     - ``u_link_in.spare_data[89]``
+     - +5,457.7
+     - top, input port
+   * - shift
+     - slow
+     - hold
+     - as func, slow
+     -
+     - +23.4
+     - one tile, scan
+   * - shift
+     - fast
+     - setup
+     - ``u_tile_0_3/phasor_unit.channel_sine[48]``
+     - ``scan_out[1]``
+     - +5,705.9
+     - tile to port
+   * - shift
+     - fast
+     - hold
+     - as func, fast
+     -
+     - +9.0
+     - one tile, scan
+
+The worst path inside a tile reads +33.1 ps at the slow corner (``u_tile_1_3``,
+``phase_unit.nterm[9]`` to ``w_high_product[24]``), and the worst path
+between tiles is a scan hop with over 600 ps of setup.
+
+Flat setup (+14.5 ps) is 24 ps under the top's own sign-off (+38.4 ps)
+because of where the port budget is counted from, not because of any
+path. On the worst flat path, the data after the external delay, the
+capture clock, the uncertainty and the setup time agree with the timing
+of the top with the tiles as macros to 0.01 ps. The budget's reference is
+the register nearest the mean clock arrival. Flat, that mean is taken
+over 62,199 registers, 58,704 of them inside tiles, and comes to 270.4 ps,
+so the reference is a tile flop at 291.0 ps. With the tiles as macros the
+mean is taken over the top's own registers (248.4 ps), and the reference
+is a top flop at 266.9 ps. The 24.0 ps between the two references is the
+whole difference. Flat timing therefore reads input setup and output hold
+at the ports about 24 ps pessimistic, and input hold and output setup
+about 24 ps optimistic. Sign-off's port checks are the ones that bind.
+
+The worst path inside a tile reads the same flat as for the tile alone in
+the same timer (+33.15 against +33.17 ps). In the block its clock reaches
+both flops about 140 ps later (138.4 ps of the top's tree, and 3.7 ps more
+in the tile's root buffer, whose input slew is 71.7 ps against 36.5 ps),
+and 18.3 ps more clock reconvergence pessimism removal cancels the
+derate on the longer common path. The tile's own sign-off reads +38.3 ps
+for that path with its own extraction. The 5.1 ps between the two is
+extraction, not the block.
