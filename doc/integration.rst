@@ -539,3 +539,67 @@ synchronizers, so the tester controls reset, and ``scan_en`` selects
 shift and opens every clock gate. Shift runs at 100 MHz on both clocks. Ten chains leave the
 macro: chains 0 to 7 run through two tiles each, chain 8 holds the top's
 ``clk`` flops and chain 9 its ``cfg_clk`` flops.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``OUTPUT_STALLS`` at word address
+``0x008`` (see the interface specification, section Register port). It
+was made as an ECO on the routed top of release 1.0, and the tile is the
+same. For chip integration:
+
+- The LEF is the same as release 1.0's, pin for pin and shape for shape,
+  so the macro's place, pins and routing blockages do not change
+  (``make eco1-views-check`` compares them).
+- The Liberty views have the same pins and arcs. The values that move by
+  more than 1 ps are listed below, from that comparison. The hold
+  requirement of ``out_ready`` grows because the port now also feeds the
+  counter's enable. The clock-to-output of ``out_valid`` and ``in_ready``
+  and the minimum period grow because the leaf of the clock tree that
+  takes the 16 new flops drives them later. The cell area grows by
+  18.6 um2.
+- Scan chain 8 holds 3,414 flops, 16 more than in release 1.0. The other
+  chains are unchanged, so a test program written for release 1.0 must
+  be regenerated for chain 8.
+- Software reads ``0x008`` as a counter. In release 1.0 a read there
+  completed with ``cfg_error``.
+
+.. list-table:: Liberty of release 1.1 against release 1.0, largest change of each table (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``out_ready`` hold, rising ``clk``
+     - +20.7
+     - +13.1
+     - +13.3
+   * - ``out_ready`` setup, rising ``clk``
+     - +3.4
+     - +2.4
+     - +1.7
+   * - ``clk`` to ``out_valid``, late
+     - +15.2
+     - +11.3
+     - +8.4
+   * - ``clk`` to ``out_valid``, early
+     - +6.2
+     - +4.3
+     - +3.6
+   * - ``clk`` to ``in_ready``, late
+     - +13.3
+     - +10.4
+     - +7.7
+   * - minimum period of ``clk``
+     - +7.8
+     - +5.4
+     - +3.6
+
+The figures come from ``make eco1-views-compare`` on the views of the
+``make signoff`` run of release 1.1, which lists every table that moves
+by more than 1 ps (twelve or thirteen a corner, each listed with its
+sign), and every one of them is an increase. Sign-off
+times the block's ports against the same budgets as in release 1.0, and
+they pass.

@@ -256,9 +256,10 @@ def lookup(table, first, second):
 
 
 def table_difference(old, new):
-    """Largest difference of two tables, at the points of both grids within the common range."""
+    """Largest change from the old table to the new, with its sign, at the points of both grids within the common
+    range."""
     if old[0] == new[0]:
-        return max(abs(a - b) for row_old, row_new in zip(old[1], new[1]) for a, b in zip(row_old, row_new))
+        return max((b - a for row_old, row_new in zip(old[1], new[1]) for a, b in zip(row_old, row_new)), key=abs)
     if len(old[0]) != len(new[0]):
         return float("inf")
     axes = []
@@ -267,7 +268,8 @@ def table_difference(old, new):
         axes.append(sorted({point for point in axis_old + axis_new if low <= point <= high}) or [low])
     while len(axes) < 2:
         axes.append([0.0])
-    return max(abs(lookup(old, first, second) - lookup(new, first, second)) for first in axes[0] for second in axes[1])
+    return max((lookup(new, first, second) - lookup(old, first, second) for first in axes[0] for second in axes[1]),
+               key=abs)
 
 
 def liberty_view(path):
@@ -347,11 +349,11 @@ def compare_liberty(corner, old, new, tolerance_ps, capacitance_tolerance, names
                 changed.append((float("inf"), key, kind))
                 continue
             difference = table_difference(old["arcs"][key][kind], new["arcs"][key][kind])
-            if difference * old["picoseconds"] > tolerance_ps:
+            if abs(difference) * old["picoseconds"] > tolerance_ps:
                 changed.append((difference * old["picoseconds"], key, kind))
-    changed.sort(key=lambda item: -item[0])
+    changed.sort(key=lambda item: -abs(item[0]))
     for difference, key, kind in changed[:SHOWN]:
-        shown = "table missing" if difference == float("inf") else f"{difference:.2f} ps"
+        shown = "table missing" if difference == float("inf") else f"{difference:+.2f} ps"
         details.append(f"{corner}: {show_arc(key)} {kind}: {shown}")
     if len(changed) > SHOWN:
         details.append(f"{corner}: {len(changed) - SHOWN} more tables beyond the tolerance")
@@ -369,6 +371,7 @@ def compare_liberty(corner, old, new, tolerance_ps, capacitance_tolerance, names
 
 
 def main():
+    global SHOWN
     parser = argparse.ArgumentParser(description=__doc__,
                                      epilog="Exit status 0 when the abstracts are equal and the timing views have the "
                                             "same pins and arcs, 1 when not, 2 when a file can't be read.")
@@ -377,7 +380,9 @@ def main():
     parser.add_argument("--tolerance-ps", type=float, default=1.0, help="timing difference listed beyond this")
     parser.add_argument("--capacitance-tolerance", type=float, default=0.001, help="in the views' capacitance unit")
     parser.add_argument("--names", nargs=2, default=["old", "new"], metavar=("OLD", "NEW"))
+    parser.add_argument("--shown", type=int, default=8, help="timing tables listed by corner")
     args = parser.parse_args()
+    SHOWN = args.shown
     names = args.names
 
     try:
