@@ -42,8 +42,10 @@ top-early-synth: tile-views $(BUILD)/synth/dgr_top/dgr_top.v
 
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the checks that it does not make. Each step runs even when an earlier one
-# failed, and the last line counts the failures.
-SIGNOFF_STEPS := signoff-build signoff-tile signoff-top signoff-eco1 tile-check tile-reports top-floorplan-check top-flat-timing top-insertion top-accfile top-check top-outline top-ir-columns views-check \
+# failed, and the last line counts the failures. The tile's reports come
+# before the sign-off runs, because their make rules can stream the tile's
+# GDS again, and a GDS written after its own run is not signed off.
+SIGNOFF_STEPS := signoff-build tile-check tile-reports signoff-tile signoff-top signoff-eco1 top-floorplan-check top-flat-timing top-insertion top-accfile top-check top-outline top-ir-columns views-check \
 	eco1-floorplan-check eco1-flat-timing eco1-insertion eco1-ir-columns eco1-views-check \
 	signoff-scan-tile signoff-scan-top eco1-scan-shift xcheck eco1-xcheck
 

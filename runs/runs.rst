@@ -159,3 +159,23 @@ tile abstract are estimates.
      - 0 beyond stock
      - die 94,732 um2
      - ``release_1_0.rst`` (SIGNOFF PASS, both levels)
+   * - ECO 1 on release 1.0's top, development build, tries 1 to 5
+     - 3dbaf46
+     - ECO, routed, sign-off checks
+     - -19.2, -31.9, then +33.0
+     - 0 in the last
+     - +9.3
+     - 0
+     - 0 beyond stock
+     - 289 cells added, 99 removed
+     - ``dgr_top/eco1.rst`` (what failed on the way)
+   * - release 1.1, clean clone, ``make signoff`` and release run
+     - b92f352
+     - GDS and views of both releases, whole sign-off of three configurations
+     - +33.0 (flat +0.8)
+     - 0
+     - +9.3 (flat +9.0)
+     - 0
+     - 0 beyond stock
+     - die 94,732 um2, cells 2,651 um2
+     - ``release_1_1.rst`` (SIGNOFF PASS, tile, top and ECO)

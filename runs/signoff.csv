@@ -25,3 +25,17 @@ dgr_top,setup_slack_ns,0.038414
 dgr_top,synth_cells,10863
 dgr_top,timed_endpoints,21542
 dgr_top,wire_length_um,486368
+dgr_top_eco1,bench_cycles_per_visibility,128
+dgr_top_eco1,cell_area_um2,2650.61
+dgr_top_eco1,core_area_um2,7708.08
+dgr_top_eco1,die_area_um2,94732
+dgr_top_eco1,excepted_endpoints,612
+dgr_top_eco1,exceptions,17
+dgr_top_eco1,hold_slack_ns,0.009342
+dgr_top_eco1,max_delays_ns,15.943
+dgr_top_eco1,period_ns,0.943
+dgr_top_eco1,power_mw,155.503
+dgr_top_eco1,setup_slack_ns,0.032953
+dgr_top_eco1,synth_cells,10931
+dgr_top_eco1,timed_endpoints,21606
+dgr_top_eco1,wire_length_um,488023

@@ -9,7 +9,7 @@ fan-in cones of the new and changed registers from that netlist
 (``make eco1-patch``), and ``flow/dgr_top_eco1/eco.tcl`` edits, places,
 routes and repairs them on release 1.0's ``6_final.odb``. The stock final
 report and GDS merge then run on the result in ``build/dgr_top_eco1``.
-Figures below are from the ``make signoff`` run of commit @COMMIT@ on 8
+Figures below are from the ``make signoff`` run of commit b92f352 on 8
 threads unless a line says otherwise.
 
 Cone
@@ -58,16 +58,98 @@ outlines on both sides (``make eco1-picture``).
 Sign-off
 --------
 
-@SIGNOFF@
+The whole sign-off run of ``signoff/dgr_top_eco1.toml`` in ``make signoff``
+ended with::
+
+    SIGNOFF PASS dgr_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    figures: bench_cycles_per_visibility=128 synth_cells=10931 power_mw=155.5
+      setup_slack_ns=0.032953 hold_slack_ns=0.009342 timed_endpoints=21606
+
+Equivalence of the final netlist with the patched synthesis took 60
+seconds and passed, so the 33 registers of the patch are the whole
+change. The ECO's goals::
+
+    cells_added     289 (at most 308)
+    cells_removed    99 (at most 110)
+    cells_moved       0 (at most 0)
+    cells_resized     0 (at most 0)
+    nets_rerouted   697 (at most 800)
 
 The frozen comparison against release 1.0's routed DEF::
 
-@FROZEN@
+    ports          0 changes
+    pins           0 changes
+    pin_order      0 changes
+    outline        0 changes
+    placement      0 changes (frozen.except allows the 99 removed cells)
+    clock_tree     0 changes (frozen.except allows the 16 new flops as sinks)
+    layer/V7       0 changes
+    layer/M8       0 changes
+    layer/V8       0 changes
+    layer/M9       0 changes
+    listed         0 frozen.except names that match no change
+
+The exceptions are written into the configuration by
+``make eco1-frozen-except`` from the ECO's own report, and the last item
+shows that none of them is spare.
 
 Before and after
 ----------------
 
-@BEFOREAFTER@
+Both databases come from the same ``make signoff`` run; release 1.0's
+figures equal those of its own release record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup, slow, sign-off (tiles by their Liberty)
+     - +38.4 ps
+     - +33.0 ps
+   * - hold, sign-off
+     - +9.3 ps
+     - +9.3 ps
+   * - flat setup, func, slow
+     - +14.5 ps
+     - +0.8 ps
+   * - flat hold, fast
+     - +9.0 ps
+     - +9.0 ps
+   * - insertion delay and skew, slow (``make top-insertion``)
+     - 308.8 / 48.2 ps
+     - 309.2 / 48.2 ps
+   * - insertion delay and skew, fast
+     - 204.8 / 39.3 ps
+     - 205.2 / 39.3 ps
+   * - clock slew at the typical corner, sign-off
+     - 27.3 ps
+     - 43.3 ps
+   * - static drop, worst (at the w-term table)
+     - 1.33%
+     - 1.33%
+   * - power at the workload, typical
+     - 155.47 mW
+     - 155.50 mW
+   * - cell area of the top
+     - 2,632.0 um2
+     - 2,650.6 um2
+   * - wire length
+     - 486,368 um
+     - 488,023 um
+   * - scan chain 8
+     - 3,398 flops
+     - 3,414 flops
+
+The worst flat path of release 1.1 runs from ``out_ready`` to
+``u_regs.u_core.counter[92]``. Flat timing counts the port budget from a
+tile flop about 24 ps later than sign-off does (see ``signoff.rst``,
+section Worst flat paths of release 1.0), so the same path reads +33.0 ps
+at sign-off, where the port's budget is judged. The clock slew rises
+because ``clknet_leaf_81_clk`` now drives 45 sinks. It stays under the
+60 ps limit, and the drop at every SRAM is the same to 0.01 mV.
 
 What failed on the way
 ----------------------
@@ -103,4 +185,19 @@ by sign-off after each try.
 What was not checked
 --------------------
 
-@UNCHECKED@
+- The GDS of release 1.1 is read only by sign-off's DRC and LVS. No own
+  check reads it back.
+- The model has no timing of the output link and therefore no
+  ``OUTPUT_STALLS``. The register is checked by the bench alone.
+- A read of ``OUTPUT_STALLS`` while it counts is bounded by the bench's
+  counts at the request and at the acknowledge, about 20 to 27 edges
+  apart, because the interface specification does not say at which edge
+  a read samples its register. Only the reads after traffic are exact.
+- The ECO's floorplan check holds the layout to the slot rules, not to
+  release 1.0's places; sign-off's frozen check does that.
+- Flat timing counts port budgets from a tile flop, about 24 ps away from
+  sign-off's reference, and its hold query through tile pins returned
+  only paths inside one tile, so hold between tiles is not checked flat.
+- The leaf that took the new flops drives its 29 other sinks later. Their
+  paths are timed again by sign-off and flat timing, but the leaf was not
+  chosen for least load.

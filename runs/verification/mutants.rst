@@ -227,3 +227,17 @@ falling edge. Mutant 96 needs a run in which the collector finishes just
 after a held ``last`` pixel beat, and a check of the tile bus that the
 bench may not make. The others change no output at the specified clocks or inside the top, and
 sign-off's proof gives up on them after its time limit.
+
+Release 1.1
+-----------
+
+The whole sign-off run of ``signoff/dgr_top_eco1.toml`` (``make signoff``
+of commit b92f352) drew its mutants from the patched copy of the sources,
+with the bench patch of release 1.1. All 30 of the general draw were
+caught, and 18 of 20 in control logic, with one more proved equivalent.
+Mutant 15 lies in the new logic (``out_ready`` stuck at 0 in
+``output_stall``, ``dgr_top.sv:281``) and is caught by the exact count of
+``OUTPUT_STALLS`` after traffic ends. The two survivors are 93 and 110,
+the same as in release 1.0, for the reasons given above. Lines were
+covered to 99.878% and branches to 99.402%, with the same three places
+missed as in release 1.0.
