@@ -84,7 +84,23 @@ release run was made again and passed::
 
 and the ECO's release run was repeated:
 
-@RELEASE2@
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time
+   * - ``dgr_top_eco1``
+     - ``SIGNOFF PASS dgr_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults``
+     - 40 minutes
+
+With the release bars the ``record`` check passes too: the ECO's figures
+match its rows in ``runs/signoff.csv``. Each tile now counts with the
+6.628 mW of its own run, and the block's total is 155.5 mW, as in the
+``make signoff`` run::
+
+    setup_slack_ns=0.032953 hold_slack_ns=0.009342 power_mw=155.5 die_area_um2=94732
+    bench_cycles_per_visibility=128 synth_cells=10931 timed_endpoints=21606
 
 Views
 -----

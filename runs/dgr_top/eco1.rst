@@ -65,9 +65,8 @@ ended with::
     figures: bench_cycles_per_visibility=128 synth_cells=10931 power_mw=155.5
       setup_slack_ns=0.032953 hold_slack_ns=0.009342 timed_endpoints=21606
 
-Equivalence of the final netlist with the patched synthesis took 60
-seconds and passed, so the 33 registers of the patch are the whole
-change. The ECO's goals::
+Equivalence of the final netlist with the patched synthesis passed, so
+the 33 registers of the patch are the whole change. The ECO's goals::
 
     cells_added     289 (at most 308)
     cells_removed    99 (at most 110)

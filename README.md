@@ -139,8 +139,8 @@ equivalence tools named in `tools/README.rst`. Build output goes to
 | `make scan-shift-tile`, `make xcheck` | the project's scan shift and four-state reset checks |
 
 CI runs `.ci/run`, which installs what it needs and runs each step of
-`make check` (22.6 minutes for commit b92f352, on a machine shared with a
-`make signoff` run). For release 1.1's patched copy it runs only the lock,
+`make check` (22.6 minutes for commit b92f352 and 25.2 minutes for commit
+4d9874b, each on a machine shared with a sign-off run). For release 1.1's patched copy it runs only the lock,
 design and bench checks, beside the release's own function checks. The
 mutant and coverage checks of the patched RTL would add about 12 minutes,
 so they run in `make signoff`, within the whole sign-off run of
