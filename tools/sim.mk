@@ -127,3 +127,24 @@ bench:
 	  signoff run $$config --only design,bench -j $(THREADS) --out $(BUILD)/signoff/bench_$${name#dgr_} || failed=1; \
 	done; \
 	exit $$failed
+
+# Counter reads of the register block of release 1.1's sources against the
+# sampling edge of the interface specification, at six cfg_clk phases, three
+# seeds and both clock grades. COUNTER_READ_SHIFT moves the expected edge.
+COUNTER_READ_SHIFT ?= 0
+COUNTER_READ_RUNS := $(foreach period,0.943 0.893,$(foreach offset,0 0.3 0.801 1.3 2.2 3.7,$(foreach seed,1 2 3,$(period):$(offset):$(seed))))
+.PHONY: counter-read
+counter-read: g1120-sources
+	@mkdir -p $(SIM_BUILD)/counter_read
+	@printf '%s\n' $(addprefix $(GTOP_SRC)/rtl/,dgr_pkg.sv dgr_sync.sv dgr_regs_port.sv dgr_regs_core.sv dgr_regs.sv) \
+	  verif/dgr_counter_read_tb.sv > $(SIM_BUILD)/counter_read/files.f
+	@failed=0; for run in $(COUNTER_READ_RUNS); do \
+	  IFS=: read -r period offset seed <<< "$$run"; \
+	  log=$(SIM_BUILD)/counter_read/p$${period}_o$${offset}_s$$seed.log; \
+	  poppy sim -f $(SIM_BUILD)/counter_read/files.f --top dgr_counter_read_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	    --cache $(SIM_BUILD)/cache --seed $$seed +period_ns=$$period +cfg_offset_ns=$$offset +seed=$$seed +reads=300 \
+	    +shift=$(COUNTER_READ_SHIFT) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "PASS  counter-read period $$period offset $$offset seed $$seed: $$(grep -o '[0-9]* reads checked, [0-9]* errors' $$log)"; \
+	  else echo "FAIL  counter-read period $$period offset $$offset seed $$seed, see $$log"; grep -m 3 ERROR $$log; failed=1; fi; \
+	done; test $$failed -eq 0

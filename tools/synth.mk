@@ -28,6 +28,7 @@ $(BUILD)/synth/$(2)/$(1).v: $$(call design_value,$(1),files) $$(call design_valu
 	SYNTH_SDC=$$(call design_value,$(1),flow.sdc) SYNTH_LIBS="$(SLOW_LIBS) $$($(1)_MACRO_SLOW_LIBS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  $(SYNTH_EXE) tools/synth.tcl > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@test "$$(@F)" = "$$(call design_value,$(1),top).v" || cp $$(@D)/$$(call design_value,$(1),top).v $$@
 	@grep -E "FLOW-04[0-6]|OUT-012" $$(@D)/synth.log
 	@$(PYTHON) scripts/slvt_share.py $$@ | tee $$(@D)/counts.txt; test $$$${PIPESTATUS[0]} -le 1
 endef
