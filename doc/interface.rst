@@ -304,6 +304,36 @@ counted. Addresses ``0x009`` to
 ``0x008`` was unmapped as well. ``STATUS[0]`` (idle) is 1 when no pass is queued or running and no held
 drain is pending. Collection of the last drain may still be going on.
 
+A read of a counter returns the count of the events at rising ``clk``
+edges up to a fixed edge of the access. The edges are numbered from the
+one at which the first stage of the request synchronizer
+(``u_regs.u_request_sync.stage``) captures the port's request high:
+
+.. list-table:: Counter read in the compute domain
+   :header-rows: 1
+   :widths: 14 86
+
+   * - ``clk`` edge
+     - Action
+   * - 1
+     - The synchronizer's first stage captures the request high.
+   * - 2
+     - The synchronized request rises. Events at this edge are the last
+       ones in the read.
+   * - 3
+     - The read data register (``u_regs.u_core.response_data``) takes the
+       counter's value, which it holds until the access completes, and the
+       acknowledge rises. Events from this edge on are not in the read.
+
+The port raises its request at the first rising edge of ``cfg_clk`` at
+which ``cfg_req`` is high, the port is idle and the acknowledge, seen
+through its synchronizer, is low. After an access the port is idle from
+the edge at which it sees that access's acknowledge low. Edge 1 is the
+first rising ``clk`` edge after it, or the next one if the first stage
+resolves late, so from the ports alone the sampled edge is known only to
+within one ``clk`` cycle. In RTL simulation edge 1 is the first rising ``clk`` edge strictly
+after that ``cfg_clk`` edge.
+
 The access completes with ``cfg_error`` set, and changes nothing, in these
 cases:
 

@@ -687,6 +687,29 @@ counter's increment mux. The counter stands in the spine within about 55
 um of the ``out_`` pins, so the path is about 250 ps at the slow corner.
 The increment itself runs from registered state and has the whole period.
 
+Verification. The bench counts stall edges at the ports and reads
+``OUTPUT_STALLS`` while the link stalls: with ``out_ready`` toggling at
+random, held low, at and past the limit, and in the first cycle after
+each reset. It accepts a read that lies between its own count at the
+falling ``cfg_clk`` edge that raises ``cfg_req`` and its count at the
+falling edge at which it sees ``cfg_ack``. With the bench's 943 ps clock
+that window is 21 to 27 ``clk`` edges long. The sampled edge (edge 2 of a
+counter read in the Interface document, section Register port) lies 4 to
+10 edges after its start and
+16 or 17 edges before its end, so the bench does not check that edge
+itself.
+
+The sampled edge itself is checked outside the locked bench by
+``make counter-read``. It runs the patched register block alone, with
+random events on all six counters and random ``out_valid`` and
+``out_ready``, and compares every read with the count at edge 2, taking
+edge 1 from the synchronizer's first stage. It also checks that edge 1 is
+the first ``clk`` edge after the ``cfg_clk`` edge that raised the request,
+and that the acknowledge rises at edge 3. Each of its 36 runs makes 300
+reads, at six ``cfg_clk`` phases, three seeds and both periods (943 and
+893 ps), and every read matched. With the expected edge moved by one
+either way (``COUNTER_READ_SHIFT=1`` or ``-1``) every run fails.
+
 ECO plan
 ~~~~~~~~
 
