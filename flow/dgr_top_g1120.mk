@@ -1,0 +1,44 @@
+# Release 1.2: the top at 893 ps, from a copy of the release sources with
+# release 1.1's patches and the grade's own, on release 1.0's outline and pins
+GTOP := dgr_top_g1120
+GTOP_BUILD := $(BUILD)/$(GTOP)
+GTOP_SRC := $(GTOP_BUILD)/src
+GTOP_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard grade/*.patch))
+GTILE_VIEWS := $(GTILE_BUILD)/views
+
+# The copy is synchronized by content, so that unchanged files keep their
+# dates. The design description designs/dgr_top_g1120.json names the files
+# of this copy.
+.PHONY: g1120-sources
+g1120-sources:
+	rm -rf $(GTOP_BUILD)/src.new && mkdir -p $(GTOP_BUILD)/src.new
+	cp -r rtl tb tests model $(GTOP_BUILD)/src.new/
+	for patch in $(GTOP_PATCHES); do patch -s -p1 -d $(GTOP_BUILD)/src.new < $$patch || exit 1; done
+	! find $(GTOP_BUILD)/src.new -name '*.rej' -o -name '*.orig' | grep .
+	mkdir -p $(GTOP_SRC)
+	rsync -rc --delete $(GTOP_BUILD)/src.new/ $(GTOP_SRC)/
+	rm -rf $(GTOP_BUILD)/src.new
+
+dgr_top_g1120_MACRO_SLOW_LIBS := $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram_256x64.lib $(GTILE_VIEWS)/dgr_tile_slow.lib
+$(eval $(call synth_rules,$(GTOP),$(GTOP),))
+
+dgr_top_g1120_FLOORPLAN_INPUTS := flow/dgr_top/config.mk flow/$(GTOP)/config.mk flow/dgr_top/floorplan.py flow/dgr_top/macros.tcl \
+	flow/dgr_top/pins.tcl flow/dgr_top/pdn.tcl flow/dgr_top/pdn_check.tcl flow/dgr_top/fastroute.tcl \
+	flow/common/scan_swap.tcl $(GTILE_VIEWS)/dgr_tile.lef
+dgr_top_g1120_PLACE_INPUTS := flow/dgr_top/scan_stitch.tcl flow/common/scan_stitch.tcl
+dgr_top_g1120_REPORT_SDC := constraints/g1120/dgr_top_func.sdc
+dgr_top_g1120_CTS_INPUTS := flow/$(GTOP)/cts.mk flow/dgr_top/pre_cts.tcl flow/dgr_top/post_cts.tcl flow/common/post_cts.tcl \
+	constraints/g1120/dgr_top_common.sdc constraints/g1120/dgr_top_flow.sdc $(GTILE_VIEWS)/dgr_tile_slow.lib $(GTILE_VIEWS)/dgr_tile_fast.lib
+dgr_top_g1120_ROUTE_INPUTS := flow/$(GTOP)/route.mk flow/dgr_top/route_eco.tcl constraints/g1120/dgr_top_func.sdc \
+	constraints/g1120/dgr_top_shift.sdc
+dgr_top_g1120_FINAL_INPUTS := flow/$(GTOP)/route.mk flow/dgr_top/final_report.tcl $(GTILE_BUILD)/results/6_final.gds
+dgr_top_g1120_VIEWS_STAGE := 6_final
+$(eval $(call pnr_rules,$(GTOP)))
+
+# each stage takes the copy of the sources first
+GTOP_STAGES := synth floorplan detail-place cts global-route route final
+.PHONY: $(addprefix g1120-top-,$(GTOP_STAGES))
+g1120-top-synth: g1120-sources
+	$(MAKE) --no-print-directory $(BUILD)/synth/$(GTOP)/$(GTOP).v
+$(addprefix g1120-top-,$(filter-out synth,$(GTOP_STAGES))): g1120-top-%: g1120-sources
+	$(MAKE) --no-print-directory $(GTOP)-pnr-$*
