@@ -77,13 +77,17 @@ $(1)-pnr-route: $(1)-pnr-global-route
 	$$($(1)_ORFS) $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_route.sdc
 	@$$(call pnr_stamp,$$($(1)_RESULTS)/5_2_route.odb,$$($(1)_ROUTE_INPUTS))
 
-# final database, DEF, netlist, parasitics and GDS
+# Final database, DEF, netlist, parasitics and GDS. The flow streams the GDS
+# again at every call, and a GDS carries its write time, so it is streamed
+# only when the DEF or the final stage's inputs change in content.
 .PHONY: $(1)-pnr-final
 $(1)-pnr-final: $(1)-pnr-route
 	@$$(call pnr_guard,$$($(1)_WORK)/logs/6_report.log,$$($(1)_FINAL_INPUTS))
 	$$($(1)_ORFS) $$($(1)_WORK)/logs/6_report.log
 	@$$(call pnr_stamp,$$($(1)_WORK)/logs/6_report.log,$$($(1)_FINAL_INPUTS))
-	$$($(1)_ORFS) $$($(1)_RESULTS)/6_final.gds
+	@$$(call pnr_guard,$$($(1)_RESULTS)/6_final.gds,$$($(1)_RESULTS)/6_final.def $$($(1)_FINAL_INPUTS))
+	@if [ -f $$($(1)_RESULTS)/6_final.gds ]; then echo "$(1): the GDS is up to date"; else \
+	  $$($(1)_ORFS) $$($(1)_RESULTS)/6_final.gds && $$(call pnr_stamp,$$($(1)_RESULTS)/6_final.gds,$$($(1)_RESULTS)/6_final.def $$($(1)_FINAL_INPUTS)); fi
 
 # Views from constraints without their driving cells, which
 # write_timing_model would count into every arc. A routed stage is timed

@@ -89,6 +89,7 @@ xcheck-top:
 SCAN_TILE_NETLIST ?= $(BUILD)/dgr_tile/dgr_tile_placed.v
 SCAN_TOP_NETLIST ?= $(BUILD)/dgr_top/dgr_top_placed.v
 SCAN_TOP_OUT ?= $(BUILD)/verif/scan_top
+SCAN_TILE_OUT ?= $(BUILD)/verif/scan_tile
 SCAN_TOP_OPTIONS ?=
 
 define scan_run
@@ -107,8 +108,8 @@ endef
 
 scan-shift-tile:
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_TILE_NETLIST) --top dgr_tile --clock clk \
-	  --hold scan_en=1 --hold rst_n=1 --out $(BUILD)/verif/scan_tile
-	$(call scan_run,$(BUILD)/verif/scan_tile)
+	  --hold scan_en=1 --hold rst_n=1 --out $(SCAN_TILE_OUT)
+	$(call scan_run,$(SCAN_TILE_OUT))
 
 # the reset synchronizers' flops have an asynchronous set or reset, which no
 # scan flop of the kit has, so they stay off the chains. scan_mode bypasses them.
