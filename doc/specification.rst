@@ -807,3 +807,161 @@ configuration:
    * - nets rerouted
      - 800
      - about 290 new nets, 200 cone inputs and 200 old or spliced nets
+
+Release 1.2: 1.12 GHz speed grade
+---------------------------------
+
+Release 1.2 is a second hard macro of release 1.1's function, with
+``OUTPUT_STALLS``, closed with ``clk`` at 893 ps. It is a new
+implementation of both levels, with the outline, pins and pin order of
+release 1.0 at both, so that the block and the tile have release 1.0's
+LEF. Every other target is unchanged. The levels are ``dgr_tile_g1120``
+and ``dgr_top_g1120``. Their constraints stand in ``constraints/g1120``,
+by level and mode as the release's. The tile is synthesized from the
+release sources, and the top from release 1.1's patched copy, both at 893
+ps. An RTL change that the grade needs would be one more patch in
+``grade/``, applied after release 1.1's.
+
+Budgets at 893 ps
+~~~~~~~~~~~~~~~~~
+
+A register-to-register path has ``893 - 28 = 865`` ps. The port budgets
+outside the block stay in picoseconds, so the time inside the block
+shrinks by 50 ps on every ``clk`` port. The scan ports keep 40% of the
+period outside, 357.2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Path
+     - Inside at 943 ps
+     - Inside at 893 ps
+     - Used in release 1.1 (sign-off, slow)
+   * - ``in_`` inputs to their registers, ``in_ready`` out
+     - 535 ps
+     - 485 ps
+     - input to the skid buffer, well under half
+   * - ``out_ready`` to the output link's word enables
+     - 445 ps
+     - 395 ps
+     - 406.6 ps (+38.4 ps at 943)
+   * - ``out_ready`` to the ``OUTPUT_STALLS`` counter
+     - 445 ps
+     - 395 ps
+     - 412.0 ps (+33.0 ps at 943)
+   * - ``out_valid`` and ``out_data`` out
+     - 445 ps
+     - 395 ps
+     - clock arrival, clock-to-output and the wire to the south pins
+   * - tile ``bc_`` in
+     - 445 ps
+     - 395 ps
+     - 125 ps (port buffer, hold buffer, setup)
+   * - tile ``rst_n`` in
+     - 445 ps
+     - 395 ps
+     - 232 ps (the reset fan-out to the drain's sequence registers)
+   * - tile ``res_data`` out
+     - 445 ps
+     - 395 ps
+     - 222 ps (clock arrival, clock-to-output, output buffer)
+
+The tile boundary is derived again from the top's side. The spine side
+of a tile bus wire is set by its length, about 345 ps of repeated wire at
+the slow corner plus 65 ps of clock-to-output or setup, 430 ps with the
+derate, and does not shrink with the period. It keeps its 470 ps. The
+tile then has ``893 - 28 - 470 = 395`` ps for its port paths, of which
+the longest uses 232 ps. In the block the tiles are timed by their
+Liberty, and the spine's paths into the tiles kept more than 370 ps at
+943 ps (``bc_index`` +402.8 ps, ``rst_n`` +372.0 ps, ``res_data`` into the
+collector +457.0 ps), so both sides of the boundary keep more than 160 ps
+at 893 ps. The early budget stays at 20 ps, since hold does not depend on
+the period.
+
+Port budgets count from the mean clock arrival at the block's own
+registers, the tiles being macros (about 267 ps at the slow corner in
+release 1.1). A port register whose arrival is later than that mean
+loses the difference from its path. The registers of the ``in_`` and
+``out_`` links stand at the south end of the spine, near the pins. They
+must stay within the 100 ps skew limit of that mean, and the flat timing
+check must take its reference from the same registers as sign-off does
+(section Results of release 1.2).
+
+First placed figures
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels were run at 893 ps with the release's scripts and settings
+unchanged, only the constraints and the netlist being the grade's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 14 14 30
+
+   * - Level and netlist
+     - Placed (ideal clock)
+     - After the tree, before repair
+     - After repair
+     - Worst path
+   * - tile, release 1.0's netlist
+     - +3.2 ps
+     - -14.2 ps, 44 endpoints
+     - +26.1 ps
+     - the complex multiplier's products (``cmul.product_imag``)
+   * - tile, synthesized at 893 ps
+     - +17.3 ps
+     - +1.1 ps
+     - +25.1 ps
+     - the w-term product (``w_term`` to ``w_high_product``)
+   * - top, synthesized at 893 ps
+     - -23.1 ps, 4 endpoints
+     - -45.1 ps, 4 endpoints
+     - +40.3 ps
+     - the compute reset's fan-out (``reset_pipe_n[1]``) into
+       ``u_link_in.ready`` and ``spare_valid``
+
+The figures after repair are the flow's own, with its 10 ps setup margin
+taken off. The tile synthesized at 893 ps has 2,023.0 um2 of cells,
+0.8% more than release 1.0's 2,007.4 um2, which is 58.44% of release
+1.0's core, inside the floorplan check's 58 +- 1% band. Synthesis at the
+new period gains 14 ps at placement over release 1.0's netlist, and
+puts the worst path back in the w-term product. SLVT stays at 14% of the
+placed tile.
+
+Failing classes and fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 36 24
+
+   * - Class
+     - Short by
+     - Fix
+     - Expected gain
+   * - tile, the w-term product and the complex multiplier
+     - 12 ps at sign-off, 17 ps flat (from release 1.1)
+     - synthesis at 893 ps inside the band, then the flow's sizing and
+       SLVT swaps after the tree, on the failing paths only
+     - 14 ps at placement, 25 ps of repair margin, SLVT under 20%
+   * - top, the compute reset's fan-out into the input link
+     - 23 ps placed
+     - the repair after the tree, which buffers the fan-out with the
+       tree's arrivals in place
+     - the whole miss, since the path has no logic depth
+   * - top, ``out_ready`` to the word enables and the counter
+     - 17 ps at sign-off, 49 ps flat (from release 1.1)
+     - synthesis at 893 ps and the repair after the tree; the flat check
+       takes sign-off's reference, which gives back 24 ps
+     - the sign-off miss, and the flat figure then equal to sign-off's
+       within a few ps
+   * - port registers' clock arrival
+     - none at 943 ps
+     - the release's tree
+     - none needed, checked by sign-off's port skew and by the
+       insertion check
+
+No path needs an RTL change. If the routed figures miss, the order of the
+next attempts is SLVT and sizing on the failing paths within the 32% cap,
+then placement of the tile's port registers at the spine edge, then an
+ECO on the routed database.

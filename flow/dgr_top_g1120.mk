@@ -12,7 +12,7 @@ GTILE_VIEWS := $(GTILE_BUILD)/views
 .PHONY: g1120-sources
 g1120-sources:
 	rm -rf $(GTOP_BUILD)/src.new && mkdir -p $(GTOP_BUILD)/src.new
-	cp -r rtl tb tests model $(GTOP_BUILD)/src.new/
+	cp -r rtl tb tests model designs $(GTOP_BUILD)/src.new/
 	for patch in $(GTOP_PATCHES); do patch -s -p1 -d $(GTOP_BUILD)/src.new < $$patch || exit 1; done
 	! find $(GTOP_BUILD)/src.new -name '*.rej' -o -name '*.orig' | grep .
 	mkdir -p $(GTOP_SRC)
