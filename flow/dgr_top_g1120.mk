@@ -23,7 +23,7 @@ dgr_top_g1120_MACRO_SLOW_LIBS := $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)
 $(eval $(call synth_rules,$(GTOP),$(GTOP),))
 
 dgr_top_g1120_FLOORPLAN_INPUTS := flow/dgr_top/config.mk flow/$(GTOP)/config.mk flow/dgr_top/floorplan.py flow/dgr_top/macros.tcl \
-	flow/dgr_top/pins.tcl flow/dgr_top/pdn.tcl flow/dgr_top/pdn_check.tcl flow/dgr_top/fastroute.tcl \
+	flow/$(GTOP)/pins.tcl $(TOP_BUILD)/views/dgr_top.lef flow/dgr_top/pdn.tcl flow/dgr_top/pdn_check.tcl flow/dgr_top/fastroute.tcl \
 	flow/common/scan_swap.tcl $(GTILE_VIEWS)/dgr_tile.lef
 dgr_top_g1120_PLACE_INPUTS := flow/dgr_top/scan_stitch.tcl flow/common/scan_stitch.tcl
 dgr_top_g1120_REPORT_SDC := constraints/g1120/dgr_top_func.sdc
