@@ -3,7 +3,7 @@
 #   make test       model tests, both benches on RTL, CHANNELS regression
 #   make place      both levels through placement
 #   make signoff    every level from a clean checkout to GDS, the ECO of release 1.1
-#                   included, then sign-off
+#                   and the speed grade of release 1.2 included, then sign-off
 #   make views      hand-off views of the routed macro
 
 SHELL := /bin/bash
@@ -42,12 +42,16 @@ top-early-synth: tile-views $(BUILD)/synth/dgr_top/dgr_top.v
 
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the checks that it does not make. Each step runs even when an earlier one
-# failed, and the last line counts the failures. The tile's reports come
-# before the sign-off runs, because their make rules can stream the tile's
-# GDS again, and a GDS written after its own run is not signed off.
-SIGNOFF_STEPS := signoff-build tile-check tile-reports signoff-tile signoff-top signoff-eco1 top-floorplan-check top-flat-timing top-insertion top-accfile top-check top-outline top-ir-columns views-check \
+# failed, and the last line counts the failures. The tiles' reports come
+# before the sign-off runs, so that no GDS can be written after its own
+# run. The grade's top takes its pins from release 1.0's abstract, so the
+# release's views are built first.
+SIGNOFF_STEPS := signoff-build tile-check tile-reports g1120-tile-check g1120-tile-reports \
+	signoff-tile signoff-top signoff-eco1 signoff-g1120-tile signoff-g1120-top \
+	top-floorplan-check top-flat-timing top-insertion top-accfile top-check top-outline top-ir-columns views-check \
 	eco1-floorplan-check eco1-flat-timing eco1-insertion eco1-ir-columns eco1-views-check \
-	signoff-scan-tile signoff-scan-top eco1-scan-shift xcheck eco1-xcheck
+	g1120-floorplan-check g1120-flat-timing g1120-insertion g1120-accfile g1120-top-check g1120-top-outline g1120-ir-columns g1120-views-check \
+	signoff-scan-tile signoff-scan-top eco1-scan-shift g1120-scan-shift-tile g1120-scan-shift-top xcheck eco1-xcheck g1120-xcheck counter-read
 
 .PHONY: signoff signoff-build signoff-tile signoff-top signoff-scan-tile signoff-scan-top
 signoff:
@@ -57,7 +61,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
 signoff-build: clean
-	$(MAKE) --no-print-directory tile-final tile-views tile-routed-picture top-final top-routed-picture views eco1-final eco1-picture eco1-views
+	$(MAKE) --no-print-directory tile-final tile-views tile-routed-picture top-final top-routed-picture views eco1-final eco1-picture eco1-views \
+	  g1120-tile-final g1120-tile-routed-picture g1120-views g1120-top-routed-picture
 
 signoff-tile:
 	signoff run signoff/dgr_tile.toml -j $(THREADS) --record --out $(BUILD)/signoff/dgr_tile

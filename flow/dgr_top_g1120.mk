@@ -29,6 +29,7 @@ dgr_top_g1120_PLACE_INPUTS := flow/dgr_top/scan_stitch.tcl flow/common/scan_stit
 dgr_top_g1120_REPORT_SDC := constraints/g1120/dgr_top_func.sdc
 dgr_top_g1120_CTS_INPUTS := flow/$(GTOP)/cts.mk flow/dgr_top/pre_cts.tcl flow/dgr_top/post_cts.tcl flow/common/post_cts.tcl \
 	constraints/g1120/dgr_top_common.sdc constraints/g1120/dgr_top_flow.sdc $(GTILE_VIEWS)/dgr_tile_slow.lib $(GTILE_VIEWS)/dgr_tile_fast.lib
+dgr_top_g1120_GLOBAL_ROUTE_INPUTS := flow/$(GTOP)/route.mk flow/$(GTOP)/scan_enable.tcl
 dgr_top_g1120_ROUTE_INPUTS := flow/$(GTOP)/route.mk flow/dgr_top/route_eco.tcl constraints/g1120/dgr_top_func.sdc \
 	constraints/g1120/dgr_top_shift.sdc
 dgr_top_g1120_FINAL_INPUTS := flow/$(GTOP)/route.mk flow/dgr_top/final_report.tcl $(GTILE_BUILD)/results/6_final.gds

@@ -1,3 +1,6 @@
+# the tiles' scan enable, two tiles a buffer, before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/scan_enable.tcl
+
 # hold ECO on the routed database, before fill
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_eco.tcl
 # the stage clears HOLD_SLACK_MARGIN, so the hook gets its own copy
