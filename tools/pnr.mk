@@ -46,9 +46,10 @@ $(1)-pnr-place: $(1)-pnr-floorplan
 .PHONY: $(1)-pnr-detail-place
 $(1)-pnr-detail-place: $(1)-pnr-place
 	$$($(1)_ORFS) $$($(1)_RESULTS)/3_place.odb
-	$(MAKE) --no-print-directory $$($(1)_WORK)/$(1)_placed.def
+	$(MAKE) --no-print-directory $$($(1)_WORK)/$$(call design_value,$(1),top)_placed.def
 
-$$($(1)_WORK)/$(1)_placed.def: $$($(1)_RESULTS)/3_place.odb $(ROOT)/flow/common/placed.tcl $$($(1)_REPORT_SDC)
+# named after the design, which is the level's name except in a speed grade
+$$($(1)_WORK)/$$(call design_value,$(1),top)_placed.def: $$($(1)_RESULTS)/3_place.odb $(ROOT)/flow/common/placed.tcl $$($(1)_REPORT_SDC)
 	$$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/placed.tcl RUN_LOG_NAME_STEM=3_placed \
 	  PLACED_SDC=$(ROOT)/$$($(1)_REPORT_SDC) || { rm -f $$@; exit 1; }
 	@! grep -H "STA-.* not found" $$($(1)_WORK)/logs/1_synth.log $$($(1)_WORK)/logs/3_placed.log \
