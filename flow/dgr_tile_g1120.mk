@@ -2,7 +2,7 @@
 # 1.0's outline
 GTILE := dgr_tile_g1120
 GTILE_BUILD := $(BUILD)/$(GTILE)
-GTILE_DEF := $(GTILE_BUILD)/$(GTILE)_placed.def
+GTILE_DEF := $(GTILE_BUILD)/$(TILE)_placed.def
 
 $(eval $(call synth_rules,$(GTILE),$(GTILE),))
 
@@ -14,7 +14,7 @@ dgr_tile_g1120_REPORT_SDC := constraints/g1120/dgr_tile_func.sdc
 dgr_tile_g1120_CTS_INPUTS := flow/$(GTILE)/cts.mk flow/common/post_cts.tcl constraints/g1120/dgr_tile_common.sdc
 dgr_tile_g1120_VIEWS_STAGE := 6_final
 $(eval $(call pnr_rules,$(GTILE)))
-$(eval $(call lec_rules,$(GTILE),$(GTILE_BUILD)/$(GTILE)_placed.v,scan_out,scan_en=0))
+$(eval $(call lec_rules,$(GTILE),$(GTILE_BUILD)/$(TILE)_placed.v,scan_out,scan_en=0))
 
 # release 1.0's outline, whatever the grade's netlist
 $(GTILE_BUILD)/outline.mk: $(TILE_BUILD)/outline.mk
@@ -35,16 +35,16 @@ g1120-tile-equiv: g1120-tile-detail-place
 	$(MAKE) --no-print-directory $(GTILE)-lec
 
 g1120-tile-early: g1120-tile-detail-place
-	signoff run signoff/$(GTILE).toml --early $(GTILE_BUILD)/dgr_tile_placed.def --out $(BUILD)/signoff/early_$(GTILE)
+	signoff run signoff/$(GTILE).toml --early $(GTILE_DEF) --out $(BUILD)/signoff/early_$(GTILE)
 
 # the starting utilization of the grade's netlist in release 1.0's outline
 g1120-tile-check: g1120-tile-detail-place
-	$(PYTHON) scripts/check_floorplan.py --def $(GTILE_BUILD)/dgr_tile_placed.def --config flow/$(TILE)/config.mk $(GTILE_BUILD)/outline.mk \
+	$(PYTHON) scripts/check_floorplan.py --def $(GTILE_DEF) --config flow/$(TILE)/config.mk $(GTILE_BUILD)/outline.mk \
 	  --synth-area $(BUILD)/synth/$(GTILE)/results.txt --lef $(TILE_CELL_LEFS) --band-length 20.2
-	$(PYTHON) scripts/slvt_share.py $(GTILE_BUILD)/dgr_tile_placed.v
+	$(PYTHON) scripts/slvt_share.py $(GTILE_BUILD)/$(TILE)_placed.v
 
 g1120-tile-picture: g1120-tile-detail-place
-	PICTURE_DEF=$(GTILE_BUILD)/dgr_tile_placed.def PICTURE_PNG=$(GTILE_BUILD)/$(GTILE)_placed.png \
+	PICTURE_DEF=$(GTILE_DEF) PICTURE_PNG=$(GTILE_BUILD)/$(GTILE)_placed.png \
 	PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TILE_CELL_LEFS)" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) -log $(GTILE_BUILD)/logs/picture.log flow/common/picture.tcl
 g1120-tile-views: $(GTILE)-pnr-views

@@ -37,12 +37,12 @@ top-early: top-place
 top-congestion: top-place
 	$(dgr_top_ORFS) run RUN_SCRIPT=$(ROOT)/flow/dgr_top/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
 
-TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef $(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef $(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	fakeram_256x128.lef fakeram_256x64.lef) $(TILE_VIEWS)/dgr_tile.lef
 
 .PHONY: top-routed-picture
 top-routed-picture: top-final
-	PICTURE_DEF=$(TOP_BUILD)/results/6_final.def PICTURE_PNG=$(TOP_BUILD)/$(TOP)_routed.png PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
+	PICTURE_DEF=$(TOP_BUILD)/results/6_final.def PICTURE_PNG=$(TOP_BUILD)/$(TOP)_routed.png PICTURE_LEFS="$(TOP_LEFS)" \
 	PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS) -log $(TOP_BUILD)/logs/routed_picture.log flow/common/picture.tcl
 
 top-picture: top-place
@@ -64,29 +64,47 @@ TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_SRAM_LIBS := $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram_256x64.lib
 TOP_SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+TOP_TILE_DATABASE := $(BUILD)/dgr_tile/results
+TOP_SDC_DIR := constraints
 TOP_FLAT = FLAT_TOP_NETLIST=$(TOP_DATABASE)/6_final.v FLAT_TOP_SPEF=$(TOP_DATABASE)/6_final.spef \
-	FLAT_TILE_NETLIST=$(BUILD)/dgr_tile/results/6_final.v FLAT_TILE_SPEF=$(BUILD)/dgr_tile/results/6_final.spef
+	FLAT_TILE_NETLIST=$(TOP_TILE_DATABASE)/6_final.v FLAT_TILE_SPEF=$(TOP_TILE_DATABASE)/6_final.spef
 top_flat_libs = libs="$(SLOW_LIBS) $(TOP_SRAM_LIBS)"; [ $$corner = slow ] || libs="$(FAST_LIBS) $(TOP_SRAM_LIBS)"
 top_flat_wait = failed=0; for job in $$jobs; do wait $$job || failed=1; done; [ $$failed = 0 ]
+
+# Flat timing counts the port budgets from the register that a session of
+# the top alone, with the tiles as macros by their Liberty, takes as its
+# reference, as sign-off does. That session runs first and writes the
+# register and its arrival, and the report sets sign-off's slacks beside the
+# flat ones (corners SS and FF in its run).
+top_flat_reference = $(TOP_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_SDC_DIR)/$(TOP)_$$mode.sdc \
+	FLAT_LEFS="$(TOP_LEFS)" FLAT_TILE_LIB=$(TILE_VIEWS)/dgr_tile_$$corner.lib \
+	FLAT_PORT_REFERENCE=$(TOP_REPORTS)/port_reference_$${mode}_$$corner.txt
+top_flat_signoff = FLAT_SIGNOFF_RUN=$(TOP_SIGNOFF_RUN) FLAT_SIGNOFF_CORNER=$$([ $$corner = slow ] && echo SS || echo FF)
+
+# fewer modes at a time where cores are short
+TOP_FLAT_MODES ?= func shift
 
 .PHONY: top-flat-timing top-insertion top-check top-outline
 top-flat-timing:
 	mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
-	jobs=""; for mode in func shift; do for corner in slow fast; do \
+	rm -f $(foreach mode,$(TOP_FLAT_MODES),$(TOP_REPORTS)/flat_$(mode)_*.txt $(TOP_REPORTS)/port_reference_$(mode)_*.txt)
+	jobs=""; for mode in $(TOP_FLAT_MODES); do for corner in slow fast; do \
 	  $(top_flat_libs); \
-	  $(TOP_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_MODE=$$mode FLAT_SDC=constraints/$(TOP)_$$mode.sdc \
-	    FLAT_REPORT=$(TOP_REPORTS)/flat_$${mode}_$$corner.txt \
-	    sta -no_splash -exit scripts/flat_timing.tcl > $(TOP_LOGS)/flat_$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
-	done; done; $(top_flat_wait) || { cat $(TOP_REPORTS)/flat_*_*[wt].txt 2>/dev/null; grep -h "^Error" $(TOP_LOGS)/flat_*.log; exit 1; }
+	  { $(top_flat_reference) openroad -no_init -no_splash -exit -threads 1 scripts/port_reference.tcl \
+	      > $(TOP_LOGS)/port_reference_$${mode}_$$corner.log 2>&1 && \
+	    $(top_flat_reference) $(top_flat_signoff) FLAT_MODE=$$mode FLAT_REPORT=$(TOP_REPORTS)/flat_$${mode}_$$corner.txt \
+	      sta -no_splash -exit scripts/flat_timing.tcl > $(TOP_LOGS)/flat_$${mode}_$$corner.log 2>&1; } & jobs="$$jobs $$!"; \
+	done; done; $(top_flat_wait) || { cat $(TOP_REPORTS)/flat_*_*[wt].txt 2>/dev/null; \
+	  grep -h "^Error\|^\[ERROR" $(TOP_LOGS)/port_reference_*.log $(TOP_LOGS)/flat_*.log; exit 1; }
 	@printf '%-6s %-6s %9s %10s %9s %10s  %s\n' mode corner setup setup_tns hold hold_tns verdict
-	@cat $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_REPORTS)/flat_$(mode)_$(corner).txt))
+	@cat $(foreach mode,$(TOP_FLAT_MODES),$(foreach corner,slow fast,$(TOP_REPORTS)/flat_$(mode)_$(corner).txt))
 
 # the specification's 595 ps of insertion delay and 100 ps of skew
 top-insertion:
 	mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
 	jobs=""; for corner in slow fast; do \
 	  $(top_flat_libs); \
-	  $(TOP_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/$(TOP)_func.sdc \
+	  $(TOP_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_SDC_DIR)/$(TOP)_func.sdc \
 	    INSERTION_LIMIT=595 SKEW_LIMIT=100 FLAT_REPORT=$(TOP_REPORTS)/insertion_$$corner.txt \
 	    sta -no_splash -exit scripts/clock_insertion.tcl > $(TOP_LOGS)/insertion_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
 	done; $(top_flat_wait) || { grep -h "^Error" $(TOP_LOGS)/insertion_*.log; exit 1; }
@@ -134,7 +152,7 @@ top-accfile:
 	mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
 	jobs=""; for corner in slow fast; do \
 	  $(top_flat_libs); \
-	  $(TOP_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/$(TOP)_func.sdc \
+	  $(TOP_FLAT) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_SDC_DIR)/$(TOP)_func.sdc \
 	    FLAT_REPORT=$(TOP_REPORTS)/accfile_$$corner.txt \
 	    sta -no_splash -exit scripts/accfile_block.tcl > $(TOP_LOGS)/accfile_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
 	done; $(top_flat_wait) || { grep -h "^Error" $(TOP_LOGS)/accfile_*.log; exit 1; }

@@ -8,7 +8,8 @@ ECO1_RELEASE_NETLIST := $(TOP_BUILD)/results/6_final.v
 # flat timing of both modes, insertion delay and skew
 .PHONY: eco1-flat-timing eco1-insertion
 eco1-flat-timing eco1-insertion: eco1-%:
-	$(MAKE) --no-print-directory top-$* TOP_DATABASE=$(ECO1_RESULTS) TOP_REPORTS=$(ECO1_BUILD)/reports TOP_LOGS=$(ECO1_BUILD)/logs
+	$(MAKE) --no-print-directory top-$* TOP_DATABASE=$(ECO1_RESULTS) TOP_REPORTS=$(ECO1_BUILD)/reports TOP_LOGS=$(ECO1_BUILD)/logs \
+	  TOP_SIGNOFF_RUN=$(ECO1_SIGNOFF_RUN)
 
 # The new flops of the stall counter go onto the top's compute-domain chain,
 # so that chain must be exactly that much longer than in release 1.0 and

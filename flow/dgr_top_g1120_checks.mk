@@ -8,7 +8,7 @@ G1120_HANDOFF := $(BUILD)/views_g1120
 .PHONY: g1120-top-routed-picture g1120-floorplan-check g1120-top-check g1120-top-outline g1120-ir-columns
 g1120-top-routed-picture:
 	PICTURE_DEF=$(GTOP_RESULTS)/6_final.def PICTURE_PNG=$(GTOP_BUILD)/$(GTOP)_routed.png \
-	PICTURE_LEFS="$(subst $(TILE_VIEWS),$(GTILE_VIEWS),$(TOP_PICTURE_LEFS))" PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	PICTURE_LEFS="$(subst $(TILE_VIEWS),$(GTILE_VIEWS),$(TOP_LEFS))" PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash -no_init -threads $(THREADS) -log $(GTOP_BUILD)/logs/routed_picture.log flow/common/picture.tcl
 
 g1120-floorplan-check:
@@ -86,3 +86,10 @@ signoff-g1120-tile:
 
 signoff-g1120-top:
 	signoff run signoff/$(GTOP).toml -j $(THREADS) --record --out $(GTOP_SIGNOFF_RUN)
+
+# flat timing of both modes, insertion delay and skew, and the accumulator
+# file of every tile instance, on the grade's databases and constraints
+.PHONY: g1120-flat-timing g1120-insertion g1120-accfile
+g1120-flat-timing g1120-insertion g1120-accfile: g1120-%:
+	$(MAKE) --no-print-directory top-$* TOP_DATABASE=$(GTOP_RESULTS) TOP_REPORTS=$(GTOP_REPORTS) TOP_LOGS=$(GTOP_BUILD)/logs \
+	  TOP_TILE_DATABASE=$(GTILE_BUILD)/results TILE_VIEWS=$(GTILE_VIEWS) TOP_SDC_DIR=constraints/g1120 TOP_SIGNOFF_RUN=$(GTOP_SIGNOFF_RUN)
