@@ -23,22 +23,58 @@ include $(sort $(wildcard tb/*.mk))
 clean:
 	rm -rf $(BUILD)/*
 
-# continuous integration, step by step (.ci/run runs each one and counts)
-CHECK_STEPS := test function-tile function-top-and-eco1 tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth top-floorplan-check
+# Continuous integration (.ci/run makes each step and counts). Each step
+# makes two lists of targets side by side, within the machine's 15 cores. The
+# flow's tools take THREADS (8), so the top's function checks beside them take
+# 7 threads, as do the patched copy's beside the tile's.
+FLOW_CHECKS := counter-read g1120-xcheck tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth top-floorplan-check \
+	g1120-tile-check g1120-tile-equiv g1120-tile-early g1120-top-early-synth
+CHECK_STEPS := function-top-and-flow function-tile-eco1-g1120
+CI_LOGS := $(BUILD)/ci
 
-.PHONY: check check-steps function-tile function-top top-early-synth
+.PHONY: check check-steps function-tile function-top top-early-synth $(CHECK_STEPS)
 check: $(CHECK_STEPS)
 
 check-steps:
 	@echo $(CHECK_STEPS)
 
+function-top-and-flow: export FUNCTION_THREADS := 7
+function-top-and-flow:
+	$(call ci_lanes,function-top,test $(FLOW_CHECKS))
+
+function-tile-eco1-g1120:
+	$(call ci_lanes,function-tile g1120-tile-function g1120-top-function,function-eco1-ci)
+
+# Two lists of targets side by side, each in its order, and every target made
+# whatever failed before it. Each target writes to a log of its own in
+# $(CI_LOGS), and the step prints a line for each target, then the end of
+# each failed target's log.
+define ci_lanes
+	@mkdir -p $(CI_LOGS) && rm -f $(CI_LOGS)/$@.failed
+	@for lane in "$(1)" "$(2)"; do \
+	  for target in $$lane; do \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$target > $(CI_LOGS)/$$target.log 2>&1; then \
+	      echo "PASS $$target ($$((SECONDS - start)) s)"; \
+	    else \
+	      echo "FAIL $$target ($$((SECONDS - start)) s)"; echo $$target >> $(CI_LOGS)/$@.failed; \
+	    fi; \
+	  done & \
+	done; wait
+	@! test -s $(CI_LOGS)/$@.failed || { \
+	  for target in $$(cat $(CI_LOGS)/$@.failed); do echo "last lines of $(CI_LOGS)/$$target.log:"; tail -n 20 $(CI_LOGS)/$$target.log; done; \
+	  echo "failed:" $$(cat $(CI_LOGS)/$@.failed); exit 1; }
+endef
+
 # bench, lock, mutants and coverage of each level, as sign-off judges them
+FUNCTION_THREADS ?= $(THREADS)
 function-tile function-top: function-%:
-	signoff run signoff/dgr_$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function_$*
+	signoff run signoff/dgr_$*.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/function_$*
 
 # constraints of the top on its synthesized netlist, with the placed tile's views
 top-early-synth: tile-views $(BUILD)/synth/dgr_top/dgr_top.v
-	signoff run signoff/dgr_top.toml -D tile_views=$(BUILD)/dgr_tile/views --early $(BUILD)/synth/dgr_top/dgr_top.v --out $(BUILD)/signoff/early_top_synth
+	signoff run signoff/dgr_top.toml -D tile_views=$(BUILD)/dgr_tile/views --early $(BUILD)/synth/dgr_top/dgr_top.v -j $(THREADS) \
+	  --out $(BUILD)/signoff/early_top_synth
 
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the checks that it does not make. Each step runs even when an earlier one

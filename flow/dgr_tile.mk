@@ -41,7 +41,7 @@ tile-equiv: tile-detail-place
 	$(MAKE) --no-print-directory $(TILE)-lec
 
 tile-early: tile-detail-place
-	signoff run signoff/$(TILE).toml --early $(TILE_DEF)
+	signoff run signoff/$(TILE).toml --early $(TILE_DEF) -j $(THREADS)
 
 # 210 pins on every second M4 track, 0.096 um apart, take 20.06 um
 tile-check: tile-detail-place

@@ -35,7 +35,11 @@ g1120-tile-equiv: g1120-tile-detail-place
 	$(MAKE) --no-print-directory $(GTILE)-lec
 
 g1120-tile-early: g1120-tile-detail-place
-	signoff run signoff/$(GTILE).toml --early $(GTILE_DEF) --out $(BUILD)/signoff/early_$(GTILE)
+	signoff run signoff/$(GTILE).toml --early $(GTILE_DEF) -j $(THREADS) --out $(BUILD)/signoff/early_$(GTILE)
+
+.PHONY: g1120-tile-function
+g1120-tile-function:
+	signoff run signoff/$(GTILE).toml --only lock,design -j 2 --out $(BUILD)/signoff/function_$(GTILE)
 
 # the starting utilization of the grade's netlist in release 1.0's outline
 g1120-tile-check: g1120-tile-detail-place

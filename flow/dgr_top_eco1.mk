@@ -97,15 +97,12 @@ eco1-frozen-except: eco1-route
 	$(PYTHON) scripts/eco_frozen_except.py --report $(ECO1_BUILD)/reports/eco1.txt --patch $(ECO1_BUILD)/eco1.patch \
 	  --config signoff/$(ECO1).toml
 
-# lock, design and bench of the patched copy, for CI; mutants and coverage
-# of the patched RTL run in make signoff (function-eco1)
-.PHONY: function-eco1-ci function-top-and-eco1
+# Lock, design and bench of the patched copy for CI, beside the tile's
+# function checks. Mutants and coverage of the patched RTL run in make
+# signoff (function-eco1).
+.PHONY: function-eco1-ci
 function-eco1-ci: eco1-sources
-	signoff run signoff/$(ECO1).toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/function_eco1_ci
-
-# the release's and the patched copy's function checks side by side
-function-top-and-eco1:
-	$(MAKE) --no-print-directory -j 2 function-top function-eco1-ci
+	signoff run signoff/$(ECO1).toml --only lock,design,bench -j 7 --out $(BUILD)/signoff/function_eco1_ci
 
 # sign-off of the ECO's database
 .PHONY: signoff-eco1

@@ -43,3 +43,16 @@ g1120-top-synth: g1120-sources
 	$(MAKE) --no-print-directory $(BUILD)/synth/$(GTOP)/$(GTOP).v
 $(addprefix g1120-top-,$(filter-out synth,$(GTOP_STAGES))): g1120-top-%: g1120-sources
 	$(MAKE) --no-print-directory $(GTOP)-pnr-$*
+
+# lock and design checks, on the copy of the sources that the design names
+.PHONY: g1120-top-function
+g1120-top-function: g1120-sources
+	signoff run signoff/$(GTOP).toml --only lock,design -j 2 --out $(BUILD)/signoff/function_$(GTOP)
+
+# constraints of the top on its synthesized netlist, with the routed grade
+# tile's views, which the synthesis also reads
+.PHONY: g1120-top-early-synth
+g1120-top-early-synth: g1120-tile-views
+	$(MAKE) --no-print-directory g1120-top-synth
+	signoff run signoff/$(GTOP).toml -D tile_views=$(GTILE_VIEWS) --early $(BUILD)/synth/$(GTOP)/$(GTOP).v -j $(THREADS) \
+	  --out $(BUILD)/signoff/early_$(GTOP)_synth

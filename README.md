@@ -126,7 +126,7 @@ equivalence tools named in `tools/README.rst`. Build output goes to
 | Command | What it does |
 | --- | --- |
 | `make test` | model tests, both benches on the RTL, the top bench at CHANNELS 2, 4 and 6 |
-| `make check` | what CI runs: `make test`, sign-off's lock, design, bench, mutant and coverage checks of both levels, the lock, design and bench checks of release 1.1's patched copy, the tile through placement with its floorplan, scan and SLVT checks, equivalence of the placed tile to the RTL, early sign-off of both levels, and the top's floorplan check |
+| `make check` | what CI runs: `make test`, sign-off's lock, design, bench, mutant and coverage checks of both levels, the lock, design and bench checks of release 1.1's patched copy, the lock and design checks of both levels of release 1.2, the tile through placement with its floorplan, scan and SLVT checks, equivalence of the placed tile to the RTL, early sign-off of both levels of releases 1.0 and 1.2, and the top's floorplan check |
 | `make tile-final`, `make top-final` | each level to GDS |
 | `make views` | the hand-off views of both levels in `build/views/LEVEL`: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the constraints of both modes, with SHA256SUMS |
 | `make views-check` | reads the views back: each level's LEF and Liberty placed as a macro, its netlist, SPEF and constraints timed at both corners |
@@ -138,12 +138,27 @@ equivalence tools named in `tools/README.rst`. Build output goes to
 | `make top-congestion-map`, `make top-crossings` | the M6 load per global-route cell as a picture, and the nets crossing each SRAM and channel |
 | `make scan-shift-tile`, `make xcheck` | the project's scan shift and four-state reset checks |
 
-CI runs `.ci/run`, which installs what it needs and runs each step of
-`make check` (22.6 minutes for commit b92f352 and 25.2 minutes for commit
-4d9874b, each on a machine shared with a sign-off run). For release 1.1's patched copy it runs only the lock,
-design and bench checks, beside the release's own function checks. The
-mutant and coverage checks of the patched RTL would add about 12 minutes,
-so they run in `make signoff`, within the whole sign-off run of
-`signoff/dgr_top_eco1.toml`. `make signoff` runs outside CI, takes
-127 minutes on 8 threads (`runs/release_1_1.rst`), and prints the steps
-that failed.
+CI runs `.ci/run`, which installs what it needs and runs the two steps of
+`make check`. Each step makes two lists of targets side by side within the
+machine's 15 cores, and each target writes its own log in `build/ci`. A
+target that fails does not stop the others, and the step ends with the last
+lines of its log. For release 1.1's patched copy CI runs only the lock,
+design and bench checks. The mutant and coverage checks of the patched RTL
+would add about 12 minutes, so they run in `make signoff`, within the whole
+sign-off run of `signoff/dgr_top_eco1.toml`. `make signoff` runs outside CI,
+takes 127 minutes on 8 threads (`runs/release_1_1.rst`), and prints the
+steps that failed.
+
+CI took 16.3 minutes for this change, on a machine shared with a whole
+sign-off run of release 1.2's top (22.6 minutes for commit b92f352 and 25.2
+minutes for commit 4d9874b, each on a machine shared with a sign-off run and
+with the steps one after the other). The top's mutant check sets the time.
+Most of the flow checks' time goes to the four early sign-off runs and the
+top's floorplan.
+
+| Step | Targets, in order | Threads | Minutes |
+| --- | --- | --- | --- |
+| `function-top-and-flow` (12.1) | `function-top`, of which 4.1 in the bench and 7.7 in the mutants | 7 | 12.0 |
+| | `make test`, the flow checks of release 1.0, then those of release 1.2 | 8 | 7.7 |
+| `function-tile-eco1-g1120` (4.2) | `function-tile`, then the lock and design checks of release 1.2's tile and top | 8 | 4.0 |
+| | `function-eco1-ci`, the lock, design and bench checks of release 1.1's patched copy | 7 | 4.1 |
