@@ -27,7 +27,7 @@ clean:
 # makes two lists of targets side by side, within the machine's 15 cores. The
 # flow's tools take THREADS (8), so the top's function checks beside them take
 # 7 threads, as do the patched copy's beside the tile's.
-FLOW_CHECKS := counter-read g1120-xcheck tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth top-floorplan-check \
+FLOW_CHECKS := g1120-limits counter-read g1120-xcheck tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth top-floorplan-check \
 	g1120-tile-check g1120-tile-equiv g1120-tile-early g1120-top-early-synth
 CHECK_STEPS := function-top-and-flow function-tile-eco1-g1120
 CI_LOGS := $(BUILD)/ci

@@ -1,6 +1,7 @@
 # Release 1.2: the project's own checks on the grade's routed databases, and
 # the hand-off views of both grade levels
 GTOP_RESULTS := $(GTOP_BUILD)/results
+G1120_PERIOD_NS := 0.893
 GTOP_REPORTS := $(GTOP_BUILD)/reports
 GTOP_SIGNOFF_RUN := $(BUILD)/signoff/$(GTOP)
 G1120_HANDOFF := $(BUILD)/views_g1120
@@ -93,3 +94,12 @@ signoff-g1120-top:
 g1120-flat-timing g1120-insertion g1120-accfile: g1120-%:
 	$(MAKE) --no-print-directory top-$* TOP_DATABASE=$(GTOP_RESULTS) TOP_REPORTS=$(GTOP_REPORTS) TOP_LOGS=$(GTOP_BUILD)/logs \
 	  TOP_TILE_DATABASE=$(GTILE_BUILD)/results TILE_VIEWS=$(GTILE_VIEWS) TOP_SDC_DIR=constraints/g1120 TOP_SIGNOFF_RUN=$(GTOP_SIGNOFF_RUN)
+
+# each grade's limits are the locked limits of its level with clk's
+# functional period alone changed
+.PHONY: g1120-limits
+g1120-limits:
+	for level in $(TILE) $(TOP); do \
+	  $(PYTHON) scripts/grade_limits.py --locked signoff/$$level.limits.toml --grade signoff/$${level}_g1120.limits.toml \
+	    --period-ns $(G1120_PERIOD_NS) || exit 1; \
+	done
