@@ -84,10 +84,19 @@ top-early-synth: tile-views $(BUILD)/synth/dgr_top/dgr_top.v
 # release's views are built first.
 SIGNOFF_STEPS := signoff-build tile-check tile-reports g1120-tile-check g1120-tile-reports \
 	signoff-tile signoff-top signoff-eco1 signoff-g1120-tile signoff-g1120-top \
-	top-floorplan-check top-flat-timing top-insertion top-accfile top-check top-outline top-ir-columns views-check \
+	top-floorplan-check top-flat-timing top-insertion top-accfile top-check top-outline top-ir-columns views-check release-checksums \
 	eco1-floorplan-check eco1-flat-timing eco1-insertion eco1-ir-columns eco1-views-check \
 	g1120-floorplan-check g1120-flat-timing g1120-insertion g1120-accfile g1120-top-check g1120-top-outline g1120-ir-columns g1120-views-check \
 	signoff-scan-tile signoff-scan-top eco1-scan-shift g1120-scan-shift-tile g1120-scan-shift-top xcheck eco1-xcheck g1120-xcheck counter-read
+
+# Releases 1.0 and 1.1 rebuilt against their records: routed DEFs and every
+# view but the GDS, which carries its write time and is judged again by
+# sign-off.
+.PHONY: release-checksums
+release-checksums:
+	$(PYTHON) scripts/release_checksums.py --record runs/release_1_0.rst --root $(HANDOFF) --exclude-suffix .gds
+	$(PYTHON) scripts/release_checksums.py --record runs/release_1_1.rst --root $(ECO1_BUILD)/views --exclude-suffix .gds
+	$(PYTHON) scripts/release_checksums.py --record runs/release_1_2.rst --root $(BUILD) --prefix dgr_
 
 .PHONY: signoff signoff-build signoff-tile signoff-top signoff-scan-tile signoff-scan-top
 signoff:
