@@ -10,6 +10,10 @@ the SRAM columns and bring the block near to square. DR-9 to DR-12 come
 from a review of that revision in the plan, and R3 findings from a
 reading of its derivation in the specification. R4 findings come from a
 review of the plan of release 1.1 (the output-stall counter and its ECO).
+G findings come from the review of the speed grade's plan in the
+architecture (G-1 to G-5) and from a reading of the grade's plan in the
+specification, section Release 1.2, by a reviewer who had only the
+requirements, the architecture and that plan (G2-1 to G2-16).
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +277,174 @@ review of the plan of release 1.1 (the output-stall counter and its ECO).
        has no antenna rules, so no diode is added.
      - Sign-off of release 1.1, ``antenna`` (not applicable) and
        ``goals``.
+   * - G-1
+     - Flat timing fails on any negative slack. Release 1.1's
+       ``out_ready`` to ``counter[92]`` read +0.8 ps flat, so -49.2 ps at
+       893 ps, while the plan counted only sign-off's -17 ps. The flat
+       check took the port budget's reference from another register than
+       sign-off, 24 ps apart.
+     - high
+     - The flat check now takes its reference from a session of the top
+       with the tiles as macros, as sign-off does, shows both references
+       and fails if they differ by more than 0.1 ps. The plan counts the
+       worse of the sign-off and flat figures.
+     - ``make g1120-flat-timing``, ``make top-flat-timing`` and ``make
+       eco1-flat-timing`` (references and the ``out_ready`` slacks beside
+       sign-off's).
+   * - G-2
+     - Fixed tile outline. A grade netlist 1.7% larger than release 1.0's
+       leaves the floorplan check's 58 +- 1% band, and widening the tile
+       breaks the drop-in LEF.
+     - medium
+     - The grade's tile is synthesized at 893 ps inside the band (2,023.0
+       um2, 58.44%) and placed in release 1.0's outline.
+     - ``make g1120-tile-check`` (starting utilization); the LEF of both
+       grade levels compared with release 1.0's (``make g1120-views-
+       check``).
+   * - G-3
+     - SLVT aimed at the accumulator file, whose ports keep about 200 ps,
+       would take the tile over the 32% cap and gain nothing.
+     - medium
+     - Closure aims at the failing paths. The accumulator file stays as
+       released.
+     - SLVT share of both grade levels (``make g1120-top-check``);
+       accumulator-file port slacks of every tile instance at both
+       corners (``make g1120-accfile``).
+   * - G-4
+     - The tile's constraints hard-code 943 ps and 377 ps on the scan
+       ports, so a grade built from them would be timed at 943 ps.
+     - medium
+     - The grade has its own constraints by level and mode in
+       ``constraints/g1120``; the release's stay as they are.
+     - Sign-off ``sdc`` and ``constrained`` of both grade levels;
+       releases 1.0 and 1.1 rebuilt in ``make signoff`` with their
+       recorded DEF and view checksums.
+   * - G-5
+     - A GDS carries its write time, so a rebuilt release GDS can't match
+       a recorded checksum.
+     - low
+     - Releases keep equal routed DEFs and LEF, netlist and Liberty
+       checksums; their GDS is judged again. The final stage now streams
+       a GDS only when its DEF or inputs change in content.
+     - ``make signoff`` from a clean clone: checksums compared, sign-off
+       of every level.
+   * - G2-1
+     - The plan put the registers of the ``in_`` link at the south end of
+       the spine; its pins and ``dgr_link_in`` are at the north end.
+     - high
+     - Text corrected. The input link's registers are at the north end
+       and are treated as capturing registers, which lose what they
+       arrive before the reference.
+     - Sign-off ``slack`` of ``dgr_top_g1120``; flat timing of the grade.
+   * - G2-2
+     - Closure was forecast in the flow's own timer, which differs from
+       sign-off.
+     - high
+     - The plan gives the flow's raw slack and margin apart, release
+       1.1's timer figures beside sign-off's, and the grade is judged by
+       sign-off and flat timing on the routed databases.
+     - Sign-off of both grade levels; ``make g1120-flat-timing``.
+   * - G2-3
+     - Flat timing of the ``out_ready`` paths stays 8 to 14 ps under
+       sign-off after the reference is fixed, so the flat miss is larger
+       than the plan stated.
+     - high
+     - Measured on releases 1.0 and 1.1 with the new reference: the
+       remaining gap is 2.5 to 8.2 ps, from sign-off's own extraction
+       (its clock arrives about 9 ps later at the slow corner). The
+       grade's flat figures are judged on their own.
+     - ``runs/dgr_top/flat_reference.rst``; ``make g1120-flat-timing``.
+   * - G2-4
+     - The tile's expected gains did not add up: after repair release
+       1.0's netlist and the grade's synthesis are within 1 ps.
+     - medium
+     - The netlist is chosen on the routed figures: the grade's synthesis
+       routed at +29.3 ps in the flow against +21.3 ps for release 1.0's
+       netlist.
+     - ``runs/dgr_tile_g1120/closure.rst``; sign-off of
+       ``dgr_tile_g1120``.
+   * - G2-5
+     - "Within 100 ps of the mean" allows a 200 ps spread, and a
+       capturing register loses by arriving early, not late.
+     - medium
+     - Every register of the compute domain lies within the 100 ps window
+       (latest less earliest); the plan names both directions.
+     - ``make g1120-insertion``; sign-off ``clocks`` (port skew).
+   * - G2-6
+     - Failing classes were taken from the worst path of each level only;
+       every path under +50 ps at 943 ps fails at 893 ps, the SRAM read
+       into the centre register among them.
+     - medium
+     - Every path is judged at sign-off and flat on the grade's
+       databases. The broadcast stays at 6 cycles and the accumulator
+       loop at 3.
+     - Sign-off ``slack`` of both grade levels; ``make g1120-flat-
+       timing``; locked bench.
+   * - G2-7
+     - The values of the constraints that follow the period were not
+       listed: the reset's bound and the crossings' bounds shrink with
+       it.
+     - medium
+     - The plan lists them with their 893 ps values.
+     - Sign-off ``slack`` and ``exceptions`` of ``dgr_top_g1120``.
+   * - G2-8
+     - No power or drop estimate at 893 ps.
+     - medium
+     - The plan gives about 164 mW and 1.40% for the block and 0.25% for
+       the tile; the grid stays.
+     - Sign-off ``power`` and ``ir`` of both grade levels; ``make
+       g1120-ir-columns``.
+   * - G2-9
+     - Scan shift was not in the plan, and the mode of the 357.2 ps scan-
+       port budget was not said.
+     - medium
+     - 357.2 ps applies in ``func``; ``shift`` keeps 10 ns and 4 ns
+       outside. Scan shift is simulated through every chain of both
+       routed grade netlists.
+     - ``make g1120-scan-shift-tile``, ``make g1120-scan-shift-top``;
+       sign-off hold in ``shift`` at the fast corner.
+   * - G2-10
+     - Hold was not reported.
+     - low
+     - Hold after repair at the fast corner is given.
+     - Sign-off ``slack`` (hold) of both grade levels.
+   * - G2-11
+     - The ``in_`` and ``out_valid``/``out_data`` paths had no figures.
+     - low
+     - Figures added from release 1.1's routed top.
+     - Sign-off ``slack`` of ``dgr_top_g1120``.
+   * - G2-12
+     - The fallback order aimed at paths with margin and named an ECO
+       that conflicts with a new implementation.
+     - low
+     - Order changed to sizing and SLVT, register placement, clock
+       arrival, and the flow's own repair on the routed database; an RTL
+       change last.
+     - Not needed: both levels closed with the first attempt
+       (``runs/dgr_top_g1120/closure.rst``).
+   * - G2-13
+     - The reset fan-out row was short by 45 ps after the tree, not 23
+       ps.
+     - low
+     - Corrected.
+     - ``runs/dgr_top_g1120/closure.rst``.
+   * - G2-14
+     - 893 ps is 1.1198 GHz, not quite 1.12 GHz.
+     - low
+     - The plan says the grade is defined by its limits' 893 ps.
+     - Sign-off ``lock`` and ``sdc`` of both grade levels.
+   * - G2-15
+     - Some reports of the statement of work and items of the
+       architecture were missing from the plan.
+     - low
+     - The plan's section Reports lists them.
+     - ``make g1120-accfile``, ``make g1120-insertion``, ``make
+       g1120-top-check``; ``make signoff``.
+   * - G2-16
+     - The tile boundary's wording mixed the spine side's 40 ps with the
+       tile side's 163 ps, and did not say from which arrival the budgets
+       count.
+     - low
+     - Corrected: the budgets count from the mean clock arrival at the
+       registers of the level that is timed.
+     - Sign-off ``slack`` of both grade levels.

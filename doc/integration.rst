@@ -603,3 +603,71 @@ by more than 1 ps (twelve or thirteen a corner, each listed with its
 sign), and every one of them is an increase. Sign-off
 times the block's ports against the same budgets as in release 1.0, and
 they pass.
+
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1 for ``clk`` at 893 ps
+(1.1198 GHz), with the same function, ``OUTPUT_STALLS`` included. Both
+levels were laid out again. For chip integration:
+
+- The LEF of the block and of the tile are release 1.0's, byte for byte,
+  so the macro's outline, pins, pin order and routing blockages do not
+  change (``make g1120-views-check`` compares them).
+- The Liberty views have the same pins and arcs as release 1.0's, and
+  their values differ, since the block is a new layout. The port budgets
+  outside the block are the same in picoseconds (380 ps on the ``in_``
+  link, 470 ps on the ``out_`` link, 2.25 ns on the register port), and
+  sign-off times the ports against them at 893 ps.
+- Workload power at the typical corner is 165.2 mW, against 155.5 mW for
+  release 1.1, almost all of it the higher clock. The worst static drop
+  from the assumed bumps is 1.38% at the w-term table's supply pins, and
+  0.32% inside a tile.
+- The scan chains have the lengths of release 1.1 (chains 0 to 7 of 7,338
+  flops through two tiles each, chain 8 of 3,414, chain 9 of 86 on
+  ``cfg_clk``), but the grade's flops are stitched again by their places,
+  so a test program must be generated for each grade.
+- Scan shift and ``cfg_clk`` keep their rates.
+
+.. list-table:: Liberty of release 1.2 against release 1.0, range of change by port group (ps)
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Arc
+     - Slow
+     - Fast
+   * - ``in_data`` setup, rising ``clk``
+     - -112.9 to -7.2
+     - -54.6 to -3.9
+   * - ``in_data`` hold, rising ``clk``
+     - +12.7 to +91.9
+     - +8.6 to +47.4
+   * - ``in_valid`` setup / hold
+     - -144.8 to -131.4 / +40.4 to +80.2
+     - -66.0 to -52.7 / +15.9 to +39.0
+   * - ``out_ready`` setup / hold
+     - -142.8 to -120.8 / +61.3 to +75.2
+     - -65.9 to -53.0 / +25.7 to +34.7
+   * - ``clk`` to ``out_valid``, late
+     - -130.6 to -104.8
+     - -53.4 to -49.0
+   * - ``clk`` to ``out_data``, late
+     - +7.8 to +21.6
+     - +5.7 to +12.0
+   * - ``clk`` to ``in_ready``, late
+     - -54.5 to -45.5
+     - -35.0 to -33.6
+   * - minimum period of ``clk``
+     - -83.6
+     - -10.7
+   * - ``cfg_clk`` to ``cfg_ack`` and ``cfg_error``, late
+     - +87.9 to +88.6
+     - +41.4 to +43.3
+
+The inputs of the ``in_`` link and ``out_ready`` reach their registers
+sooner than in release 1.0, so their setup requirement falls and their
+hold requirement rises by as much. A driver that meets release 1.0's hold
+at the pins may need up to 92 ps more hold on ``in_data`` at the slow
+corner. The figures come from ``scripts/compare_views.py`` on the views
+of release 1.0 and of the grade built in the same folder, listed by port
+group.

@@ -812,48 +812,99 @@ Release 1.2: 1.12 GHz speed grade
 ---------------------------------
 
 Release 1.2 is a second hard macro of release 1.1's function, with
-``OUTPUT_STALLS``, closed with ``clk`` at 893 ps. It is a new
-implementation of both levels, with the outline, pins and pin order of
-release 1.0 at both, so that the block and the tile have release 1.0's
-LEF. Every other target is unchanged. The levels are ``dgr_tile_g1120``
-and ``dgr_top_g1120``. Their constraints stand in ``constraints/g1120``,
-by level and mode as the release's. The tile is synthesized from the
-release sources, and the top from release 1.1's patched copy, both at 893
-ps. An RTL change that the grade needs would be one more patch in
-``grade/``, applied after release 1.1's.
+``OUTPUT_STALLS``, closed with ``clk`` at 893 ps (1.1198 GHz, the period
+of the grade's limits). It is a new implementation of both levels, with
+the outline, pins and pin order of release 1.0 at both, so that the block
+and the tile have release 1.0's LEF. Every other target is unchanged. The
+levels are ``dgr_tile_g1120`` and ``dgr_top_g1120``, built in
+``build/dgr_tile_g1120`` and ``build/dgr_top_g1120``. Their limits are the
+locked limits of each level with the one period changed, and their
+constraints stand in ``constraints/g1120``, by level and mode as the
+release's. The tile is synthesized from the release sources and the top
+from release 1.1's patched copy, both at 893 ps, and the top is
+synthesized and laid out against the grade tile's own views. An RTL
+change that the grade needs would be one more patch in ``grade/``,
+applied after release 1.1's. The testbench is release 1.1's and is not
+changed. Releases 1.0 and 1.1 keep their sources, constraints and
+scripts, and ``make signoff`` builds them beside the grade.
 
 Budgets at 893 ps
 ~~~~~~~~~~~~~~~~~
 
 A register-to-register path has ``893 - 28 = 865`` ps. The port budgets
 outside the block stay in picoseconds, so the time inside the block
-shrinks by 50 ps on every ``clk`` port. The scan ports keep 40% of the
-period outside, 357.2 ps.
+shrinks by 50 ps on every ``clk`` port. These values of the grade's
+constraints follow the period:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 34
+   :widths: 40 15 15 30
+
+   * - Value
+     - 943 ps
+     - 893 ps
+     - Mode
+   * - ``clk`` period
+     - 943 ps
+     - 893 ps
+     - func; shift stays at 10 ns
+   * - scan ports outside the block and the tile (40% of the period)
+     - 377.2 ps
+     - 357.2 ps
+     - func; shift keeps 4,000 ps
+   * - bound on ``rst_n`` to its synchronizer (one ``clk`` period)
+     - 943 ps
+     - 893 ps
+     - func
+   * - bound on the crossings between ``cfg_clk`` and ``clk`` (one
+       ``clk`` period)
+     - 943 ps
+     - 893 ps
+     - func; shift keeps 10 ns
+
+The reset and crossing bounds are met by wires of under 100 ps, so they
+keep several hundred ps. Each synchronizer's first stage loses 50 ps of
+resolution time, which leaves more than 700 ps, far beyond the cells'
+resolution constant of a few ps.
+
+The time inside the block for each port path, and what release 1.1 uses
+of it in the flow's static timer with its own parasitics (slow corner),
+are these. Sign-off read the ``out_ready`` paths 7 ps better than this
+timer (+33.0 ps against +26.0 ps on ``counter[92]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 13 13 38
 
    * - Path
      - Inside at 943 ps
      - Inside at 893 ps
-     - Used in release 1.1 (sign-off, slow)
-   * - ``in_`` inputs to their registers, ``in_ready`` out
+     - Used in release 1.1
+   * - ``in_valid`` to the input link's enables
      - 535 ps
      - 485 ps
-     - input to the skid buffer, well under half
+     - 495 ps (+40.3 ps), the enable's fan-out to the skid buffer's
+       data bits
+   * - ``in_data`` and ``in_kind`` to their registers
+     - 535 ps
+     - 485 ps
+     - 325 ps
+   * - ``in_ready`` out
+     - 535 ps
+     - 485 ps
+     - 417 ps
    * - ``out_ready`` to the output link's word enables
      - 445 ps
      - 395 ps
-     - 406.6 ps (+38.4 ps at 943)
+     - 414 ps (+30.8 ps)
    * - ``out_ready`` to the ``OUTPUT_STALLS`` counter
      - 445 ps
      - 395 ps
-     - 412.0 ps (+33.0 ps at 943)
+     - 419 ps (+26.0 ps)
    * - ``out_valid`` and ``out_data`` out
      - 445 ps
      - 395 ps
-     - clock arrival, clock-to-output and the wire to the south pins
+     - 270 ps and 231 ps
    * - tile ``bc_`` in
      - 445 ps
      - 395 ps
@@ -867,36 +918,63 @@ period outside, 357.2 ps.
      - 395 ps
      - 222 ps (clock arrival, clock-to-output, output buffer)
 
-The tile boundary is derived again from the top's side. The spine side
-of a tile bus wire is set by its length, about 345 ps of repeated wire at
-the slow corner plus 65 ps of clock-to-output or setup, 430 ps with the
-derate, and does not shrink with the period. It keeps its 470 ps. The
-tile then has ``893 - 28 - 470 = 395`` ps for its port paths, of which
-the longest uses 232 ps. In the block the tiles are timed by their
-Liberty, and the spine's paths into the tiles kept more than 370 ps at
-943 ps (``bc_index`` +402.8 ps, ``rst_n`` +372.0 ps, ``res_data`` into the
-collector +457.0 ps), so both sides of the boundary keep more than 160 ps
-at 893 ps. The early budget stays at 20 ps, since hold does not depend on
-the period.
+So ``in_valid`` and both ``out_ready`` paths fail at 893 ps unless they
+are rebuilt, and every other port path keeps more than 60 ps.
+
+The tile boundary is derived again from the top's side. Both ends of a
+tile bus wire are registers on ``clk``, and its budget counts from the
+mean clock arrival at the registers of the level that is timed, the
+tile's own for the tile. The spine side of the wire is set by its length,
+about 345 ps of repeated wire at the slow corner plus 65 ps of
+clock-to-output or setup, 430 ps with the derate, and does not shrink
+with the period. It keeps its 470 ps, 40 ps over that estimate. The tile
+then has ``893 - 28 - 470 = 395`` ps for its port paths, of which the
+longest uses 232 ps and keeps 163 ps. In the block the tiles are timed by
+their Liberty, and the spine's paths into the tiles kept more than 370
+ps at 943 ps (``bc_index`` +402.8 ps, ``rst_n`` +372.0 ps, ``res_data``
+into the collector +457.0 ps), so they keep more than 320 ps at 893 ps.
+The early budget stays at 20 ps, since hold does not depend on the
+period.
 
 Port budgets count from the mean clock arrival at the block's own
 registers, the tiles being macros (about 267 ps at the slow corner in
-release 1.1). A port register whose arrival is later than that mean
-loses the difference from its path. The registers of the ``in_`` and
-``out_`` links stand at the south end of the spine, near the pins. They
-must stay within the 100 ps skew limit of that mean, and the flat timing
-check must take its reference from the same registers as sign-off does
-(section Results of release 1.2).
+release 1.1). A register that launches to an output port loses what it
+arrives after that mean, and a register that captures from an input
+port loses what it arrives before it. The input link's registers, at the
+north end of the spine under the ``in_`` pins, arrive about 33 ps before
+the mean in release 1.1 (234.6 ps), which is part of the ``in_valid``
+miss. The output link's registers and the counter stand at the south
+end, near the ``out_`` pins. Every register of the compute domain, port
+registers included, must lie within the 100 ps skew window (latest less
+earliest), and the flat timing check must take its reference from the
+same registers as sign-off does.
+
+Function, power and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the broadcast at 6 cycles and the accumulator recurrence
+at 3 cycles, inside 2 x ``CHANNELS`` for every setting from 2 to 6, so
+the throughput of at most 128 cycles per visibility is unchanged and the
+locked bench applies as it stands. Dynamic power grows with the clock:
+155.5 mW x 943 / 893 gives about 164 mW for the block, with the SRAMs
+held at 3 and 1.5 mW, before any added SLVT leakage. The top's worst
+static drop moves from 1.33% to about 1.40% of its 2% share, and the
+tile's from 0.23% to about 0.25% of its 1%. The grid stays as released
+unless the drop report fails. The grade's scan chains are stitched again
+by location, so scan shift is simulated through every chain of both
+routed netlists, and shift-mode hold is judged at the fast corner.
 
 First placed figures
 ~~~~~~~~~~~~~~~~~~~~
 
 Both levels were run at 893 ps with the release's scripts and settings
-unchanged, only the constraints and the netlist being the grade's.
+unchanged, only the constraints and the netlist being the grade's. The
+figures are the flow's raw slack at the slow corner, without its repair
+margin (the repair aims at +10 ps).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 14 14 30
+   :widths: 24 16 16 14 30
 
    * - Level and netlist
      - Placed (ideal clock)
@@ -920,16 +998,22 @@ unchanged, only the constraints and the netlist being the grade's.
      - the compute reset's fan-out (``reset_pipe_n[1]``) into
        ``u_link_in.ready`` and ``spare_valid``
 
-The figures after repair are the flow's own, with its 10 ps setup margin
-taken off. The tile synthesized at 893 ps has 2,023.0 um2 of cells,
-0.8% more than release 1.0's 2,007.4 um2, which is 58.44% of release
-1.0's core, inside the floorplan check's 58 +- 1% band. Synthesis at the
-new period gains 14 ps at placement over release 1.0's netlist, and
-puts the worst path back in the w-term product. SLVT stays at 14% of the
-placed tile.
+The tile synthesized at 893 ps has 2,023.0 um2 of cells, 0.8% more than
+release 1.0's 2,007.4 um2, which is 58.44% of release 1.0's core, inside
+the floorplan check's 58 +- 1% band. It gains 14 ps at placement over
+release 1.0's netlist, and after repair the two are within 1 ps, so the
+choice between them is made on the routed and signed-off figures. Hold
+after repair is +8.3 ps at the fast corner in the tile (the repair's
+margin is 8 ps).
 
 Failing classes and fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A class is short by the worse of its sign-off and flat figures projected
+from release 1.1. Flat timing of release 1.1 reads the ``out_ready`` paths
++0.8 ps, 32 to 38 ps under sign-off, of which about 24 ps is the port
+reference's register. The rest is not explained yet, and the flat check's
+reference is made sign-off's before the figure is used.
 
 .. list-table::
    :header-rows: 1
@@ -938,30 +1022,107 @@ Failing classes and fixes
    * - Class
      - Short by
      - Fix
-     - Expected gain
+     - Expected
    * - tile, the w-term product and the complex multiplier
-     - 12 ps at sign-off, 17 ps flat (from release 1.1)
-     - synthesis at 893 ps inside the band, then the flow's sizing and
-       SLVT swaps after the tree, on the failing paths only
-     - 14 ps at placement, 25 ps of repair margin, SLVT under 20%
+     - 12 ps at sign-off, 17 ps flat
+     - synthesis at 893 ps inside the band, and the flow's sizing and
+       SLVT swaps after the tree, aimed at the new period
+     - met, if sign-off keeps the 4 to 5 ps that it read above the
+       flow's timer in releases 1.0 and 1.1
    * - top, the compute reset's fan-out into the input link
-     - 23 ps placed
+     - 45 ps after the tree
      - the repair after the tree, which buffers the fan-out with the
        tree's arrivals in place
-     - the whole miss, since the path has no logic depth
+     - met, since the path has no logic depth
+   * - top, ``in_valid`` to the input link's enables
+     - 10 ps (from release 1.1's timer)
+     - synthesis at 893 ps and the repair after the tree, which builds
+       the enable's fan-out tree again
+     - met
    * - top, ``out_ready`` to the word enables and the counter
-     - 17 ps at sign-off, 49 ps flat (from release 1.1)
+     - 17 ps at sign-off, 49 ps flat
      - synthesis at 893 ps and the repair after the tree; the flat check
-       takes sign-off's reference, which gives back 24 ps
-     - the sign-off miss, and the flat figure then equal to sign-off's
-       within a few ps
+       takes sign-off's reference
+     - met at sign-off; flat figure equal to sign-off's within the
+       remaining offset, which is measured
    * - port registers' clock arrival
      - none at 943 ps
      - the release's tree
-     - none needed, checked by sign-off's port skew and by the
-       insertion check
+     - checked by sign-off's port skew and by insertion and skew at
+       every register
 
-No path needs an RTL change. If the routed figures miss, the order of the
-next attempts is SLVT and sizing on the failing paths within the 32% cap,
-then placement of the tile's port registers at the spine edge, then an
-ECO on the routed database.
+No path needs an RTL change by these figures. If a routed figure misses,
+the next attempts are, in this order: SLVT and sizing on the failing paths
+within the 32% cap, placement of the failing registers (the top's link
+and counter registers at the south pins, the input link's under the north
+pins), a later clock arrival at the capturing registers of ``out_ready``
+and ``in_valid`` within the skew window, and last a repair on the routed
+database in the flow's routing stage. An RTL change (for example a
+register on ``out_ready`` ahead of the counter, which shifts the counted
+edge by one) is made only if those fail, and is written into the
+interface specification.
+
+Reports
+~~~~~~~
+
+The grade is judged by the sign-off command on both levels, and by the
+project's own checks on both routed databases: the tile's floorplan and
+starting utilization, flat timing of the block in both modes at both
+corners with the port reference shown equal to sign-off's, insertion
+delay and skew at every register and per tile, channels, SLVT share of
+both levels, outline, the drop at the SRAMs, scan shift through every
+chain, and the four-state reset check. The statement of work's reports
+are made at both corners for every tile instance: worst slack per
+accumulator-file port, the file's placed area, insertion delay and skew.
+The hand-off views of both levels are read back, and their LEF compared
+with release 1.0's.
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels closed with the release's scripts and the grade's netlists
+and constraints, with two changes at the top. Its pins are placed from
+release 1.0's abstract, since the release's pin script lets a new netlist
+move them, and one buffer drives the ``scan_en`` pins of every two
+neighbouring tiles, since the repair had left one buffer for a column of
+four, which broke the slew limit at sign-off. No RTL change was needed,
+so the interface, the broadcast latency and the accumulator schedule are
+those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Tile
+     - Top
+   * - setup at sign-off, slow corner
+     - +36.1 ps
+     - +88.0 ps
+   * - setup flat, slow corner
+     - +30.3 ps (inside a tile)
+     - same session
+   * - hold at sign-off
+     - +8.4 ps
+     - +7.7 ps
+   * - ``out_ready`` to the word enables and the counter, sign-off
+     -
+     - +88.0 ps and +107.5 ps
+   * - power on the workload, typical corner
+     - 7.13 mW
+     - 165.2 mW
+   * - static drop
+     - 0.32%
+     - 1.38% at the w-term table
+   * - SLVT share of the routed netlist
+     - 7.72%
+     - 5.22%
+   * - insertion delay and skew, slow corner
+     -
+     - 306.7 ps and 53.6 ps
+
+The flat check took its port reference from the same register as the
+session with the tiles as macros in every mode and corner, and the
+``out_ready`` paths read within 1 to 8 ps of sign-off. The figures come
+from the runs recorded in ``runs/dgr_tile_g1120/closure.rst`` and
+``runs/dgr_top_g1120/closure.rst``.

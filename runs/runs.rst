@@ -179,3 +179,34 @@ tile abstract are estimates.
      - 0 beyond stock
      - die 94,732 um2, cells 2,651 um2
      - ``release_1_1.rst`` (SIGNOFF PASS, tile, top and ECO)
+   * - flat timing with sign-off's port reference, releases 1.0 and 1.1
+     - 26662ea
+     - flat timing of the routed databases
+     - +33.1 and +20.3 (were +14.5 and +0.8)
+     -
+     - +9.0
+     -
+     -
+     -
+     - ``dgr_top/flat_reference.rst``
+   * - grade tile at 893 ps, release 1.0's netlist and a synthesis at 893 ps
+     - d6a6ea6
+     - placement to GDS, whole sign-off
+     - +21.3 and +29.3 routed; +36.1 at sign-off
+     - 0
+     - +8.4
+     - 0
+     - 0 beyond stock
+     - 2,023.0 um2 synthesized, 58.44% of the core
+     - ``dgr_tile_g1120/closure.rst`` (SIGNOFF PASS)
+   * - grade top at 893 ps, builds 1 to 3
+     - 9c33b13
+     - GDS, whole sign-off, own checks
+     - +39.6 and +89.4 routed; +87.5, then +88.0 at sign-off
+     - 0
+     - +7.7 (flat +8.0)
+     - 0
+     - 0 beyond stock
+     - LEF moved, then equal to release 1.0's; slew 355 ps at a tile's
+       ``scan_en``, then none
+     - ``dgr_top_g1120/closure.rst`` (SIGNOFF PASS in build 3)

@@ -11,6 +11,18 @@ dgr_tile,setup_slack_ns,0.038297
 dgr_tile,synth_cells,11480
 dgr_tile,timed_endpoints,14848
 dgr_tile,wire_length_um,68213.7
+dgr_tile_g1120,cell_area_um2,2441.07
+dgr_tile_g1120,core_area_um2,3461.47
+dgr_tile_g1120,die_area_um2,3721.92
+dgr_tile_g1120,excepted_endpoints,0
+dgr_tile_g1120,exceptions,2
+dgr_tile_g1120,hold_slack_ns,0.008419
+dgr_tile_g1120,period_ns,0.893
+dgr_tile_g1120,power_mw,7.13287
+dgr_tile_g1120,setup_slack_ns,0.036118
+dgr_tile_g1120,synth_cells,11680
+dgr_tile_g1120,timed_endpoints,14848
+dgr_tile_g1120,wire_length_um,69020.3
 dgr_top,bench_cycles_per_visibility,128
 dgr_top,cell_area_um2,2632.01
 dgr_top,core_area_um2,7708.08
@@ -39,3 +51,17 @@ dgr_top_eco1,setup_slack_ns,0.032953
 dgr_top_eco1,synth_cells,10931
 dgr_top_eco1,timed_endpoints,21606
 dgr_top_eco1,wire_length_um,488023
+dgr_top_g1120,bench_cycles_per_visibility,128
+dgr_top_g1120,cell_area_um2,2664.29
+dgr_top_g1120,core_area_um2,7708.08
+dgr_top_g1120,die_area_um2,94732
+dgr_top_g1120,excepted_endpoints,612
+dgr_top_g1120,exceptions,17
+dgr_top_g1120,hold_slack_ns,0.007678
+dgr_top_g1120,max_delays_ns,15.893
+dgr_top_g1120,period_ns,0.893
+dgr_top_g1120,power_mw,165.197
+dgr_top_g1120,setup_slack_ns,0.088037
+dgr_top_g1120,synth_cells,10900
+dgr_top_g1120,timed_endpoints,21606
+dgr_top_g1120,wire_length_um,487037
