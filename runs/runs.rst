@@ -210,3 +210,13 @@ tile abstract are estimates.
      - LEF moved, then equal to release 1.0's; slew 355 ps at a tile's
        ``scan_en``, then none
      - ``dgr_top_g1120/closure.rst`` (SIGNOFF PASS in build 3)
+   * - release 1.2, clean clone, ``make signoff`` and release runs
+     - 5fcbef3
+     - GDS and views of three releases, whole sign-off of five configurations
+     - tile +36.1, top +88.0 (flat +30.3)
+     - 0
+     - +7.7 (flat +8.0)
+     - 0
+     - 0 beyond stock
+     - die 94,732 um2, LEF of both levels equal to release 1.0's
+     - ``release_1_2.rst`` (SIGNOFF PASS, all five)

@@ -81,7 +81,7 @@ development runs of commit 9c33b13 recorded in
 | Throughput | at most 128 cycles per visibility | 128.0 | sign-off `bench` |
 | Insertion delay and skew | 595 ps, 100 ps | 306.7 / 53.6 ps slow, 203.8 / 45.0 ps fast | `make g1120-insertion` |
 | Accumulator-file ports, every tile | no negative slack | +199.2 ps setup, +38.9 ps hold | `make g1120-accfile` |
-| Clock slew at the typical corner | at most 60 ps | tile 31.7 ps | sign-off |
+| Clock slew at the typical corner | at most 60 ps | tile 31.7 ps, top 29.6 ps | sign-off |
 | SLVT share | at most 32% | tile 7.72%, top 5.22% | `make g1120-top-check` |
 | Tile starting utilization | 58 +- 1% | 58.44% | `make g1120-tile-check` |
 | Channels | at most 12 um | 11.976 um | `make g1120-top-check` |
@@ -89,6 +89,7 @@ development runs of commit 9c33b13 recorded in
 | Power, workload at the typical corner | | 165.2 mW (tile 7.13 mW) | sign-off of the top |
 | Outline, die area | release 1.0's | 310.77 x 304.83 um, 94,732 um2; tile 3,721.9 um2 | sign-off goals, `make g1120-top-outline` |
 | Hand-off LEF of both levels | equal to release 1.0's | equal | `make g1120-views-check` |
+| Mutants and coverage | sign-off bars | tile 93.3%, top 30 of 30 and 18 of 20 control; top lines 99.9%, branches 99.4% | sign-off of both levels |
 | Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS | `runs/signoff.csv` |
 
 ## Release 1.1
