@@ -1126,3 +1126,236 @@ session with the tiles as macros in every mode and corner, and the
 ``out_ready`` paths read within 1 to 8 ps of sign-off. The figures come
 from the runs recorded in ``runs/dgr_tile_g1120/closure.rst`` and
 ``runs/dgr_top_g1120/closure.rst``.
+
+Release 1.3: spare-cell base
+----------------------------
+
+Release 1.3 lays out release 1.2's function and clock again (893 ps,
+``OUTPUT_STALLS`` included) at both levels with spare gates and flops in
+the rows, so that a later functional fix can be made in metal alone. It
+keeps release 1.0's outline, pins and pin order, and so release 1.0's LEF
+at both levels. The levels are ``dgr_tile_spare`` and ``dgr_top_spare``,
+built in ``build/dgr_tile_spare`` and ``build/dgr_top_spare``, with the
+modules, instances, clocks, modes and port prefixes of release 1.0. Their
+sign-off configurations include the grade's limits files unchanged.
+
+Both levels start from release 1.2's synthesized netlists (the tile from
+the release sources, the top from release 1.1's patched copy) and its
+constraints in ``constraints/g1120``, so that the difference between the
+two releases is the spares and what the layout does around them. The top
+is laid out against ``dgr_tile_spare``'s views and merges its GDS. No
+RTL change is planned; one that a report shows to be needed would be a
+patch to the copy, specified, reviewed and tested as an RTL change after
+freeze. Releases 1.0 to 1.2 keep their scripts and are built beside it.
+
+Spare group
+~~~~~~~~~~~
+
+A group is a cluster of cells placed together, named
+``spare_g<NN>_<kind><i>``, with two tie cells of its own. The kit has no
+two-input multiplexer, so a second AO22 and an inverter of the group form
+one. All cells are RVT, the logic's main flavour, since a change of
+threshold is a base-layer change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 12 26
+
+   * - Kind
+     - Cell
+     - Tile
+     - Top
+     - Serves
+   * - ``inv``
+     - INVx2
+     - 2
+     - 2
+     - inverted enable, select complement
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - 2 each
+     - changed decode or condition
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - 1 each
+     - 1 each
+     - set and clear terms, a term into a read bit
+   * - ``ao22``
+     - AO22x1
+     - 2
+     - 2
+     - and-or, the multiplexer with an inverter
+   * - ``xor2``
+     - XOR2x2
+     - 1
+     - 1
+     - inverted or toggled select
+   * - ``buf``
+     - BUFx6f
+     - 1
+     - 1
+     - long ECO wire
+   * - ``hold``
+     - HB2xp67, HB4xp67 (top: and HB1xp67)
+     - 2
+     - 3
+     - hold of a new path at the fast corner
+   * - ``ff_clk``
+     - SDFHx1, on ``clk``
+     - 1
+     - 1
+     - new status or state bit
+   * - ``ff_cfg_clk``
+     - SDFHx1, on ``cfg_clk``
+     - 0
+     - 1 near the register block
+     - register-port bit
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - 1 each
+     - the group's inputs
+   * - group
+     -
+     - 17 cells, 1.895 um2
+     - 18 or 19 cells, 1.954 or 2.318 um2
+     -
+
+The mix serves four fixes of the kinds that a block like this needs late.
+Each is mapped onto one group and timed by ``make spare-fixes``
+(``scripts/spare_fixes.tcl``), which puts the group's cells between
+scan flops of the design's kind with 4 fF of local wire on every net
+(about 20 um) and ideal clocks at 893 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 12 12 12
+
+   * - Fix
+     - Group cells
+     - Path, slow
+     - Setup slack, slow
+     - Hold slack, fast
+   * - changed decode: ``d' = a & ~b``
+     - inv, nand2, inv
+     - 268 ps
+     - +585 ps
+     - +101 ps
+   * - masked enable into an SRAM input: ``en' = e & ~m``
+     - inv, nor2, HB4, HB2
+     - 473 ps
+     - +358 ps
+     - +205 ps
+   * - changed select: ``s' = s ^ t`` selects ``x`` or ``y``
+     - xor2, inv, ao22
+     - 292 ps
+     - +544 ps
+     - +86 ps
+   * - new status bit, set by ``a & b | c``, read into a read bit
+     - aoi21, ff_clk; oai21, inv
+     - 181 and 230 ps
+     - +651, +616 ps
+     - +77, +91 ps
+
+The group adds at most four levels to a path and about 300 ps at the
+slow corner with its hold buffers, so a fix meets setup on a path that
+has that much slack; the record of ``dgr_top_spare`` gives the worst
+slack into the register block, the sequencer and the output link. A fix
+on the datapath's worst paths (+36 ps in the tile) does not, and is not
+what the base is for. The
+SRAM inputs need about 50 ps of hold at every corner: the hold buffers
+add about 120 ps at the fast corner (HB4 then HB2), which covers that and
+the clock skew between a top register and an SRAM. The figures are
+estimates on local wires; the fix itself is signed off when it is made.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+The tile is placed sixteen times and its spares count in its placed
+utilization, which the floorplan check holds to 58 +- 1% of the core.
+Release 1.2's netlist starts at 2,023.0 um2, 58.44% of the 3,461.5 um2
+core, so the spares may take at most 19.3 um2. Nine groups take
+17.06 um2 (0.49%), which puts the tile at 58.94%. They sit on a three by
+three grid with its points at the centres of equal cells of the core
+(x = 9.84, 27.35 and 44.86 um; y = 12.06, 34.02 and 55.98 um), so that
+no point of the core is more than 14.1 um from a grid point. The check
+allows 15 um from a logic cell to a group's centre.
+
+The top has rows only in its spine strip (x = 142.56 to 168.21 um, 25.65
+um wide, 300.5 um tall), so its groups stand on the strip's centre line.
+Eleven groups at a pitch of 27.3 um (y = 15.82 + 27.32 k um) leave every
+cell of the strip within 18.7 um of a group, inside the 20 um that the
+check allows. The register block (about y = 20 to 51 um), the output link
+(y = 4 to 85 um) and the sequencer (y = 65 to 159 um) lie in the south
+half, where control fixes fall, so five more groups stand halfway between
+the first six, at y = 29.48, 56.80, 84.12, 111.44 and 138.76 um. Every
+group whose centre lies within 40 um of the register block's cells, six
+with release 1.2's placement, holds a ``cfg_clk`` flop beside its ``clk``
+flop. The top's sixteen groups hold 294 cells (1.7% of release 1.2's
+17,787) and 33.4 um2.
+
+Creation, connections and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A flow step after global placement (``flow/common/spares.tcl``, ahead
+  of the chain stitching in the same hook) reads each group's point from
+  the level's settings, finds free sites by query in the rows nearest the
+  point (the placed cells' extents in each row, not the blockage map),
+  and creates the group's cells there; detailed placement then legalizes
+  them with the rest.
+- Gate inputs go to the group's ``tielo`` (the first 15 pins and the
+  flops' functional data inputs) and ``tiehi`` (the rest), so that no tie
+  drives more than 16 pins. Gate outputs stay open.
+- Spare gates, tie cells and the tie nets are marked dont_touch when they
+  are created, so that the repair steps before and after the tree neither
+  size, buffer nor remove them.
+- Spare flops are SDFHx1, the design's scan flop. Their clock pin joins
+  the domain's root net before the tree is built, so that the tree builder
+  takes them as sinks; their scan enable joins ``scan_en``; their
+  functional data input goes to the ``tielo``. The stitching step, which
+  runs next, chains them with their domain's flops by place, so chains 0
+  and 1 of the tile and chains 8 and 9 of the top grow by the spares.
+- A dont_touch flop stops the tree builder, so spare flops are protected
+  by another means: the step after the tree (``flow/common/spares_post_cts.tcl``,
+  ahead of the release's post-tree repair) marks them dont_touch, and
+  marks every spare cell FIRM, so that later legalization places other
+  cells around them.
+
+How the checks see them
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Equivalence compares in functional mode with ``scan_en`` held at 0.
+  A spare flop's next state is then its tied data input, and its output
+  reaches only scan inputs, so no compared output or register reads it.
+  Spare gates drive nothing. The spares are cells of the final netlist,
+  so LVS compares them like any other cell, unconnected outputs included.
+- The constrained check sees spare flops as clocked registers with a
+  constant data input and a scan path in shift mode. Electrical checks
+  see short tie nets of at most 16 pins and open outputs.
+- The own checks count spare flops where they count registers: the
+  floorplan check's scan items, the insertion and skew reports, the scan
+  shift through every chain and the four-state reset check. The floorplan
+  check adds the placed spare area to the synthesized area for the
+  utilization band.
+- A spare check (``make spare-check-tile``, ``make spare-check-top``)
+  reads each placed and routed database and fails unless the groups are
+  there by kind, domain and count as planned, the gate inputs and the
+  flops' data inputs are tied, the gate outputs are open, each flop output
+  drives only the next scan input, each spare flop is a sink of its
+  domain's tree and on its domain's chain, and every logic cell of the
+  covered area (the tile's core, the top's strip) is within the allowed
+  distance of a group's centre. It fails on release 1.2's databases.
+
+Expected cost against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Tile: utilization 58.44% to 58.94%; nine more sinks among 3,669, so
+  insertion and skew within a few picoseconds; setup and hold within the
+  spread of a new layout, a few picoseconds either way; power about
+  0.1 mW more per tile from the clocked spare flops and the leakage.
+- Top: 294 cells, 1.7% of the cells, in the strip; 22 more clock sinks;
+  setup, hold and drop within the spread of a new layout, and the
+  sixteen tiles' spares add about 1.5 mW.
+- Both levels are judged against release 1.2's records in each level's
+  run record.
