@@ -1304,9 +1304,10 @@ Creation, connections and protection
   point (the placed cells' extents in each row, not the blockage map),
   and creates the group's cells there; detailed placement then legalizes
   them with the rest.
-- Gate inputs go to the group's ``tielo`` (the first 15 pins and the
-  flops' functional data inputs) and ``tiehi`` (the rest), so that no tie
-  drives more than 16 pins. Gate outputs stay open.
+- The group's input pins, the flops' functional data inputs first, are
+  shared evenly between its ``tielo`` and ``tiehi``, so that neither
+  drives more than 16 pins (15 each in the tile, 16 each in a top group
+  with two flops). Gate outputs stay open.
 - Spare gates, tie cells and the tie nets are marked dont_touch when they
   are created, so that the repair steps before and after the tree neither
   size, buffer nor remove them.
@@ -1343,9 +1344,11 @@ How the checks see them
   there by kind, domain and count as planned, the gate inputs and the
   flops' data inputs are tied, the gate outputs are open, each flop output
   drives only the next scan input, each spare flop is a sink of its
-  domain's tree and on its domain's chain, and every logic cell of the
+  domain's tree and on its domain's chain, every logic cell of the
   covered area (the tile's core, the top's strip) is within the allowed
-  distance of a group's centre. It fails on release 1.2's databases.
+  distance of a group's centre, and every group's centre is within that
+  distance of its planned point. It fails on release 1.2's databases
+  (``make spare-check-fail``).
 
 Expected cost against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -172,11 +172,32 @@ def check_outline(report, layout, settings, synth_area, args):
         and abs(height / args.row_height - round(height / args.row_height)) < 1e-6
     report.item("grid", on_grid, f"core {width:.3f} x {height:.3f} um in sites of {args.site_width} x {args.row_height} um")
     report.item("shape", height > width, f"core {width:.3f} um wide, {height:.3f} um tall")
-    utilization = 100.0 * synth_area / (width * height)
+    spare_area, spare_count = spare_cells(layout, args)
+    utilization = 100.0 * (synth_area + spare_area) / (width * height)
+    if args.spare_prefix is None:
+        counted = f"synthesized {synth_area:.1f} um2"
+    else:
+        counted = f"synthesized {synth_area:.1f} um2 and {spare_count} spares of {spare_area:.1f} um2"
+        report.item("spares", spare_count > 0, f"{spare_count} cells named {args.spare_prefix}*, {spare_area:.2f} um2")
     report.item("utilization", abs(utilization - args.utilization) <= args.utilization_tolerance,
-                f"synthesized {synth_area:.1f} um2 is {utilization:.2f}% of the core, target "
+                f"{counted} is {utilization:.2f}% of the core, target "
                 f"{args.utilization:.0f} +- {args.utilization_tolerance:.0f}%")
     return core
+
+
+def spare_cells(layout, args):
+    """Area and count of the spare cells, which count in the utilization."""
+    if args.spare_prefix is None:
+        return 0.0, 0
+    area, count = 0.0, 0
+    for name, component in layout["components"].items():
+        if name.startswith(args.spare_prefix):
+            if component["master"] not in args.sizes:
+                raise Unreadable(f"no LEF size for {component['master']} of {name}")
+            width, height = args.sizes[component["master"]]
+            area += width * height
+            count += 1
+    return area, count
 
 
 def check_keepouts(report, layout, core, sizes, classes):
@@ -338,6 +359,7 @@ def main():
     parser.add_argument("--scan-cell", default=r"SDFH")
     parser.add_argument("--plain-flop", default=r"DFF|DHL|DLL")
     parser.add_argument("--max-buffers", type=int, default=4)
+    parser.add_argument("--spare-prefix", help="spare cells, counted in the utilization with the synthesized area")
     args = parser.parse_args()
 
     try:
@@ -354,7 +376,12 @@ def main():
         return 2
 
     report = Report()
-    core = check_outline(report, layout, settings, synth_area, args)
+    args.sizes = sizes
+    try:
+        core = check_outline(report, layout, settings, synth_area, args)
+    except Unreadable as error:
+        print(f"check_floorplan: FAIL: {error}")
+        return 2
     check_keepouts(report, layout, core, sizes, classes)
     check_macros(report, layout, classes, expected)
     check_pins(report, layout, args)

@@ -1,0 +1,1 @@
+include $(dir $(DESIGN_CONFIG))../dgr_top_g1120/cts.mk
