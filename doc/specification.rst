@@ -676,8 +676,16 @@ saturates at 65,535 and is cleared by the compute reset. The read
 decode gains address ``0x008``, so a read there is no longer an error. A
 write there still completes with ``cfg_error``. The
 change stands in ``eco/`` as a patch, together with the bench's new checks,
-and make applies both to a copy of the release sources. The model has no
-timing of the output link, so it has no such counter.
+and make applies both to a copy of the release sources.
+
+Model. Release 1.1's patches also give the reference model
+``OUTPUT_STALLS`` (``eco/output_stalls_model.patch``). The model has no
+timing of ``out_valid``, so it is given the output link's handshake at
+every rising ``clk`` edge, and from it counts, saturates, resets and
+reads the register at ``0x008`` as above. The three ``output_stalls``
+tests of the patched copy's model tests cover it (``make model-test-eco1``).
+They check the model's rules, not a handshake trace taken from the
+patched RTL's simulation, which nothing yet compares with the model.
 
 Timing. ``out_ready`` now also reaches the counter's enable, besides the
 selects of the three output registers. The port keeps its budget of 470

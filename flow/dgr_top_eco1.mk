@@ -108,3 +108,9 @@ function-eco1-ci: eco1-sources
 .PHONY: signoff-eco1
 signoff-eco1:
 	signoff run signoff/$(ECO1).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(ECO1)
+
+# the reference model's tests on the patched copy, OUTPUT_STALLS included
+.PHONY: model-test-eco1
+model-test-eco1: eco1-sources
+	mkdir -p $(BUILD)/model
+	$(PYTHON) -m pytest -q -o cache_dir=$(BUILD)/model/pytest_cache_eco1 $(ECO1_SRC)/model
