@@ -42,6 +42,94 @@ release run::
     setup_slack_ns=0.038414 hold_slack_ns=0.009307 power_mw=155.47 die_area_um2=94732
     bench_cycles_per_visibility=128 synth_cells=10863 timed_endpoints=21542
 
+Targets against results
+-----------------------
+
+Release 1.0 was built from a clean checkout and signed off by one
+``make signoff`` run and by the sign-off command's release run on both
+levels. Every target below is met and nothing is open. The hand-off views
+are built by ``make views`` and read back by ``make views-check``. What
+chip integration receives and must provide is in ``doc/integration.rst``.
+
+Figures are from the ``make signoff`` run of commit dd92221 above, which
+gave the same figures as the runs of commit 5a3b97e recorded in
+``runs/dgr_top/balanced_columns.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 30 26
+
+   * - Target
+     - Specification
+     - Result
+     - Run
+   * - Compute clock, setup at SS 0.63 V 100 C, 5% OCV
+     - 943 ps
+     - tile +38.3 ps, top +38.4 ps (sign-off, tiles by their Liberty); flat +14.5 ps, +33.1 ps with sign-off's port reference
+     - ``runs/dgr_top/balanced_columns.rst``, ``runs/dgr_top/flat_reference.rst``
+   * - Hold, slow and fast
+     - no negative slack
+     - tile +8.5 ps, top +9.3 ps (sign-off); flat +9.0 ps
+     - same
+   * - Throughput
+     - at most 128 cycles per visibility
+     - 128.0 (bench workload, CHANNELS 6)
+     - top bench, run ``test=workload``, sign-off ``bench``
+   * - Insertion delay, clk pin to any flop
+     - 595 ps
+     - 308.8 ps slow, 204.8 ps fast
+     - ``make top-insertion``
+   * - Skew in the compute domain
+     - 100 ps
+     - 48.2 ps slow, 39.3 ps fast
+     - same
+   * - Clock slew at the typical corner
+     - at most 60 ps
+     - tile 31.9 ps, top 27.3 ps
+     - sign-off runs of each level
+   * - SLVT share
+     - at most 32%
+     - tile 8.9%, top 2.3%
+     - ``make top-check``
+   * - Tile starting utilization
+     - 58%
+     - 57.99%
+     - ``make tile-check``
+   * - Plain channels between tiles
+     - at most 12 um
+     - 11.976 um (A, C), 4.392 um (B), 6.588 um (columns)
+     - ``make top-check``
+   * - Static IR drop
+     - 1% tile, 2% top
+     - tile 0.31%, top 1.33% (at the w-term table)
+     - sign-off runs of each level, ``make top-ir-columns``
+   * - Power, workload at the typical corner
+     -
+     - 155.5 mW
+     - sign-off run of the top
+   * - Block outline
+     - near-square (long side at most 1.1 times the short)
+     - 310.77 x 304.83 um, aspect 1.019
+     - ``make top-outline``
+   * - Die area
+     - at most 105,000 um2 block, 3,800 um2 tile
+     - 94,732 um2, 3,721.9 um2
+     - sign-off goals
+   * - Size
+     - tile about 11,400 cells, top about 11,000 (planned size corrected at the first synthesis)
+     - tile 11,480 and top 10,863 synthesized; 222,618 placed in the block
+     - ``doc/integration.rst``
+   * - Sign-off
+     - SIGNOFF PASS at both levels
+     - tile PASS, top PASS
+     - ``runs/signoff.csv``
+
+.. image:: dgr_top/routed.png
+   :width: 600
+
+The routed top of release 1.0 with its sixteen tiles (run
+``runs/dgr_top/balanced_columns.rst``).
+
 Views
 -----
 

@@ -133,6 +133,98 @@ The commits after b92f352 change documents, the run table,
 which now gives each changed timing table with its sign and takes
 ``--shown``. Its verdict is unchanged.
 
+Targets against results
+-----------------------
+
+Release 1.1 adds the read-only register ``OUTPUT_STALLS`` at ``0x008`` (see
+``doc/interface.rst``), which counts the ``clk`` edges at which ``out_valid``
+is high and ``out_ready`` low. The RTL, bench and four-state check changes
+stand as patches in ``eco/``, which make applies to a copy of the release
+sources in ``build/dgr_top_eco1/src``, so release 1.0 still builds from the
+unchanged sources. The ECO (``make eco1-final``) runs on release 1.0's
+routed top: the fan-in cones of the 16 new and 17 changed registers come
+from the patched synthesis, 99 old cells are removed, the new cells are
+placed in the spine with every other cell locked, the new flops join scan
+chain 8 and an existing leaf of the clock tree, and only the touched nets
+are routed again. Its sign-off configuration ``signoff/dgr_top_eco1.toml``
+includes the same locked limits, holds the layout to release 1.0's with a
+``[frozen]`` table and bounds the ECO's cell and net counts. The plan is in
+the specification (section Release 1.1) and the run in
+``runs/dgr_top/eco1.rst``. What changes for chip integration is in
+``doc/integration.rst`` (section Release 1.1): the LEF is the same, the
+Liberty has the same pins and arcs with a few port timings later, and
+chain 8 is 16 flops longer. The ECO's cells in the spine are pictured in
+``runs/dgr_top/eco1_spine.png``.
+
+Figures of release 1.1 are from the ``make signoff`` run of commit
+b92f352 above. Every target of release 1.0 still holds, and the ECO's own
+bounds are met. Nothing is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 30 26
+
+   * - Target
+     - Specification or bound
+     - Release 1.1
+     - Run
+   * - Setup at SS, sign-off
+     - no negative slack
+     - +33.0 ps (release 1.0 +38.4 ps); flat +0.8 ps, +20.3 ps with sign-off's port reference
+     - ``runs/dgr_top/eco1.rst``, ``runs/dgr_top/flat_reference.rst``
+   * - Hold, slow and fast
+     - no negative slack
+     - +9.3 ps; flat +9.0 ps
+     - same
+   * - Throughput
+     - at most 128 cycles per visibility
+     - 128.0
+     - sign-off ``bench`` of the patched copy
+   * - Insertion delay and skew
+     - 595 ps, 100 ps
+     - 309.2 / 48.2 ps slow, 205.2 / 39.3 ps fast
+     - ``make eco1-insertion``
+   * - Clock slew at the typical corner
+     - at most 60 ps
+     - 43.3 ps
+     - sign-off
+   * - Static IR drop
+     - 2%
+     - 1.33%
+     - sign-off, ``make eco1-ir-columns``
+   * - Frozen against release 1.0
+     - ports, pins, order, outline, places, clock tree, V7 to M9
+     - 0 changes beyond the 99 removed cells and 16 new sinks listed
+     - sign-off ``frozen``
+   * - Cells added, removed, moved, resized
+     - at most 308, 110, 0, 0
+     - 289, 99, 0, 0
+     - sign-off ``goals``
+   * - Nets rerouted
+     - at most 800
+     - 697
+     - same
+   * - Equivalence with the patched synthesis
+     - proved
+     - proved
+     - sign-off ``equiv``
+   * - Mutants and coverage of the patched RTL
+     - sign-off bars
+     - 30 of 30, 18 of 20 control; lines 99.9%, branches 99.4%
+     - sign-off run of ``signoff/dgr_top_eco1.toml``
+   * - Hand-off LEF
+     - equal to release 1.0's
+     - equal
+     - ``make eco1-views-check``
+   * - Sign-off
+     - SIGNOFF PASS
+     - tile, top and ECO PASS
+     - ``runs/signoff.csv``
+
+CI took 22.6 minutes for commit b92f352 and 25.2 minutes for commit
+4d9874b, each on a machine shared with a sign-off run and with the steps
+one after the other.
+
 Open
 ----
 

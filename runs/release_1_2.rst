@@ -135,6 +135,45 @@ Views
     d3fd648e7020240109db21d6b65034ced70334eb902d84c0a202a1b78c82b81b  views_g1120/dgr_top/dgr_top_slow.lib
     34c72ddf1c5aabcb46f2b1542de0e4af5f7ab4754363f1d50984a15e4119955e  views_g1120/dgr_top/dgr_top_typ.lib
 
+CI
+--
+
+CI runs ``.ci/run``, which installs what it needs and runs the two steps of
+``make check``. Each step makes two lists of targets side by side within
+the machine's 15 cores, and each target writes its own log in
+``build/ci``. A target that fails does not stop the others, and the step
+ends with the last lines of its log.
+
+CI took 15.1 minutes for commit af8d4ca, on a machine shared with a whole
+sign-off run of the top. The top's mutant check sets the time. Most of the
+flow checks' time goes to the four early sign-off runs and the top's
+floorplan. Each step's own time, in minutes, follows its name in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 10 14
+
+   * - Step
+     - Targets, in order
+     - Threads
+     - Minutes
+   * - ``function-top-and-flow`` (11.2)
+     - ``function-top``: sign-off's lock, design, bench, mutant and coverage checks of the top
+     - 7
+     - 11.1
+   * -
+     - ``make test``, the grade's limits, the counter reads, the grade's four-state reset check, then the flow checks of release 1.0 and those of release 1.2
+     - 8
+     - 7.4
+   * - ``function-tile-eco1-g1120`` (3.9)
+     - ``function-tile``, then the lock and design checks of release 1.2's tile and top
+     - 8
+     - 3.8
+   * -
+     - ``function-eco1-ci``, the lock, design and bench checks of release 1.1's patched copy
+     - 7
+     - 3.9
+
 Not covered
 -----------
 
