@@ -2,8 +2,9 @@
 #
 #   make test       model tests, both benches on RTL, CHANNELS regression
 #   make place      both levels through placement
-#   make signoff    every level from a clean checkout to GDS, the ECO of release 1.1
-#                   and the speed grade of release 1.2 included, then sign-off
+#   make signoff    every level from a clean checkout to GDS, the ECO of release 1.1,
+#                   the speed grade of release 1.2 and the spare base of release 1.3
+#                   included, then sign-off
 #   make views      hand-off views of the routed macro
 
 SHELL := /bin/bash
@@ -28,7 +29,8 @@ clean:
 # flow's tools take THREADS (8), so the top's function checks beside them take
 # 7 threads, as do the patched copy's beside the tile's.
 FLOW_CHECKS := g1120-limits counter-read g1120-xcheck tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth top-floorplan-check \
-	g1120-tile-check g1120-tile-equiv g1120-tile-early g1120-top-early-synth
+	g1120-tile-check g1120-tile-equiv g1120-tile-early g1120-top-early-synth \
+	spare-fixes spare-tile-check spare-check-tile-placed spare-tile-equiv spare-tile-early spare-top-early-synth
 CHECK_STEPS := function-top-and-flow function-tile-eco1-g1120
 CI_LOGS := $(BUILD)/ci
 
@@ -43,7 +45,7 @@ function-top-and-flow:
 	$(call ci_lanes,function-top,test $(FLOW_CHECKS))
 
 function-tile-eco1-g1120:
-	$(call ci_lanes,function-tile g1120-tile-function g1120-top-function,function-eco1-ci)
+	$(call ci_lanes,function-tile g1120-tile-function g1120-top-function spare-tile-function spare-top-function model-test-eco1,function-eco1-ci)
 
 # Two lists of targets side by side, each in its order, and every target made
 # whatever failed before it. Each target writes to a log of its own in
@@ -82,21 +84,25 @@ top-early-synth: tile-views $(BUILD)/synth/dgr_top/dgr_top.v
 # before the sign-off runs, so that no GDS can be written after its own
 # run. The grade's top takes its pins from release 1.0's abstract, so the
 # release's views are built first.
-SIGNOFF_STEPS := signoff-build tile-check tile-reports g1120-tile-check g1120-tile-reports \
-	signoff-tile signoff-top signoff-eco1 signoff-g1120-tile signoff-g1120-top \
+SIGNOFF_STEPS := signoff-build tile-check tile-reports g1120-tile-check g1120-tile-reports spare-tile-check spare-tile-reports \
+	signoff-tile signoff-top signoff-eco1 signoff-g1120-tile signoff-g1120-top signoff-spare-tile signoff-spare-top \
 	top-floorplan-check top-flat-timing top-insertion top-accfile top-check top-outline top-ir-columns views-check release-checksums \
 	eco1-floorplan-check eco1-flat-timing eco1-insertion eco1-ir-columns eco1-views-check \
 	g1120-floorplan-check g1120-flat-timing g1120-insertion g1120-accfile g1120-top-check g1120-top-outline g1120-ir-columns g1120-views-check \
-	signoff-scan-tile signoff-scan-top eco1-scan-shift g1120-scan-shift-tile g1120-scan-shift-top xcheck eco1-xcheck g1120-xcheck counter-read
+	spare-check-tile spare-check-top spare-check-fail spare-floorplan-check spare-flat-timing spare-insertion spare-accfile \
+	spare-top-check spare-top-outline spare-ir-columns spare-views-check \
+	signoff-scan-tile signoff-scan-top eco1-scan-shift g1120-scan-shift-tile g1120-scan-shift-top spare-scan-shift-tile spare-scan-shift-top \
+	xcheck eco1-xcheck g1120-xcheck spare-xcheck counter-read
 
-# Releases 1.0 and 1.1 rebuilt against their records: routed DEFs and every
-# view but the GDS, which carries its write time and is judged again by
-# sign-off.
+# Releases 1.0, 1.1 and 1.2 rebuilt against their records: routed DEFs and
+# every view but the GDS, which carries its write time and is judged again
+# by sign-off.
 .PHONY: release-checksums
 release-checksums:
 	$(PYTHON) scripts/release_checksums.py --record runs/release_1_0.rst --root $(HANDOFF) --exclude-suffix .gds
 	$(PYTHON) scripts/release_checksums.py --record runs/release_1_1.rst --root $(ECO1_BUILD)/views --exclude-suffix .gds
 	$(PYTHON) scripts/release_checksums.py --record runs/release_1_2.rst --root $(BUILD) --prefix dgr_
+	$(PYTHON) scripts/release_checksums.py --record runs/release_1_2.rst --root $(BUILD) --prefix views_g1120/ --exclude-suffix .gds
 
 .PHONY: signoff signoff-build signoff-tile signoff-top signoff-scan-tile signoff-scan-top
 signoff:
@@ -107,7 +113,8 @@ signoff:
 
 signoff-build: clean
 	$(MAKE) --no-print-directory tile-final tile-views tile-routed-picture top-final top-routed-picture views eco1-final eco1-picture eco1-views \
-	  g1120-tile-final g1120-tile-routed-picture g1120-views g1120-top-routed-picture
+	  g1120-tile-final g1120-tile-routed-picture g1120-views g1120-top-routed-picture \
+	  spare-tile-final spare-tile-routed-picture spare-views spare-top-routed-picture
 
 signoff-tile:
 	signoff run signoff/dgr_tile.toml -j $(THREADS) --record --out $(BUILD)/signoff/dgr_tile

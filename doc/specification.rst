@@ -1234,7 +1234,8 @@ The mix serves four fixes of the kinds that a block like this needs late.
 Each is mapped onto one group and timed by ``make spare-fixes``
 (``scripts/spare_fixes.tcl``), which puts the group's cells between
 scan flops of the design's kind with 4 fF of local wire on every net
-(about 20 um) and ideal clocks at 893 ps:
+(about 20 um), ideal clocks at 893 ps, the sign-off's uncertainty (28 ps
+setup, 8 ps hold) and 5% of OCV:
 
 .. list-table::
    :header-rows: 1
@@ -1247,35 +1248,42 @@ scan flops of the design's kind with 4 fF of local wire on every net
      - Hold slack, fast
    * - changed decode: ``d' = a & ~b``
      - inv, nand2, inv
-     - 268 ps
-     - +585 ps
-     - +101 ps
+     - 267 ps
+     - +558 ps
+     - +86 ps
    * - masked enable into an SRAM input: ``en' = e & ~m``
      - inv, nor2, HB4, HB2
-     - 473 ps
-     - +358 ps
-     - +205 ps
+     - 489 ps
+     - +314 ps
+     - +185 ps
    * - changed select: ``s' = s ^ t`` selects ``x`` or ``y``
-     - xor2, inv, ao22
-     - 292 ps
-     - +544 ps
-     - +86 ps
-   * - new status bit, set by ``a & b | c``, read into a read bit
-     - aoi21, ff_clk; oai21, inv
-     - 181 and 230 ps
-     - +651, +616 ps
-     - +77, +91 ps
+     - xor2, inv, ao22 (the multiplexer)
+     - 303 ps
+     - +505 ps
+     - +72 ps
+   * - new sticky status bit in QN, set by ``a & b | c`` and cleared by
+       the compute reset: ``QN' = (QN | s) & reset_n``
+     - ao22 (``s``, one input tied high), oai21, ff_clk
+     - 259 ps
+     - +545 ps
+     - +59 ps
+   * - the bit read into an existing read bit: ``sel & QN | old``
+     - ao22 (one input tied high)
+     - 212 ps
+     - +597 ps
+     - +74 ps
 
-The group adds at most four levels to a path and about 300 ps at the
-slow corner with its hold buffers, so a fix meets setup on a path that
-has that much slack; the record of ``dgr_top_spare`` gives the worst
-slack into the register block, the sequencer and the output link. A fix
-on the datapath's worst paths (+36 ps in the tile) does not, and is not
-what the base is for. The
-SRAM inputs need about 50 ps of hold at every corner: the hold buffers
-add about 120 ps at the fast corner (HB4 then HB2), which covers that and
-the clock skew between a top register and an SRAM. The figures are
-estimates on local wires; the fix itself is signed off when it is made.
+The group adds at most four levels to a path, and with its hold buffers
+about 490 ps at the slow corner (the masked enable), so a fix of that
+kind meets setup on a path that has about that much slack; the plain
+gate fixes need about 300 ps. The record of ``dgr_top_spare`` gives the
+worst slack into the register block, the sequencer and the output link.
+A fix on the datapath's worst paths (+36 ps in the tile) does not fit,
+and is not what the base is for. The SRAM inputs need about 50 ps of
+hold at every corner: HB4 then HB2 add about 120 ps at the fast corner,
+which covers that and about 100 ps of clock skew between a top register
+and an SRAM. The figures are estimates on local wires; a fix is signed
+off when it is made.
 
 Count and places
 ~~~~~~~~~~~~~~~~
@@ -1343,10 +1351,12 @@ How the checks see them
   constant data input and a scan path in shift mode. Electrical checks
   see short tie nets of at most 16 pins and open outputs.
 - The own checks count spare flops where they count registers: the
-  floorplan check's scan items, the insertion and skew reports, the scan
-  shift through every chain and the four-state reset check. The floorplan
-  check adds the placed spare area to the synthesized area for the
-  utilization band.
+  floorplan check's scan items, the insertion and skew reports and the
+  scan shift through every chain. The floorplan check adds the placed
+  spare area to the synthesized area for the utilization band. The
+  four-state reset check runs on the RTL, which is release 1.2's, so it
+  does not see the spares; a spare flop's data input is tied low, so it
+  holds 0 from its first clock edge.
 - A spare check (``make spare-check-tile``, ``make spare-check-top``)
   reads each placed and routed database and fails unless the groups are
   there by kind, domain and count as planned, the gate inputs and the

@@ -67,9 +67,11 @@ STILE_REPORT_RUN = $(dgr_tile_spare_ORFS) run REPORT_STAGE=6_final
 
 .PHONY: spare-tile-routed-picture spare-tile-timing spare-tile-clock spare-tile-accfile spare-tile-reports
 spare-tile-routed-picture: spare-tile-final
-	PICTURE_DEF=$(STILE_BUILD)/results/6_final.def PICTURE_PNG=$(STILE_BUILD)/$(STILE)_routed.png PICTURE_WIDTH=280 \
+	PICTURE_DEF=$(STILE_BUILD)/results/6_final.def PICTURE_PNG=$(STILE_BUILD)/$(STILE)_routed.png PICTURE_WIDTH=280 PICTURE_DIE=1 \
 	PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TILE_CELL_LEFS)" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) -log $(STILE_BUILD)/logs/routed_picture.log flow/common/picture.tcl
+	$(PYTHON) scripts/mark_picture.py --png $(STILE_BUILD)/$(STILE)_routed.png --def $(STILE_BUILD)/results/6_final.def \
+	  --lef $(TILE_CELL_LEFS) --min-size 4
 
 spare-tile-timing: spare-tile-final
 	for mode in func shift; do for corner in slow fast; do \
@@ -95,3 +97,8 @@ spare-tile-accfile: spare-tile-final
 	done
 
 spare-tile-reports: spare-tile-timing spare-tile-clock spare-tile-accfile
+
+# the spare check on the placed tile, before the tree
+.PHONY: spare-check-tile-placed
+spare-check-tile-placed: spare-tile-detail-place
+	$(MAKE) --no-print-directory spare-check-tile SPARE_TILE_DEF=$(STILE_DEF)

@@ -36,3 +36,13 @@ $(addprefix spare-top-,$(STOP_STAGES)): spare-top-%: g1120-sources
 .PHONY: spare-top-function
 spare-top-function: g1120-sources
 	signoff run signoff/$(STOP).toml --only lock,design -j 2 --out $(BUILD)/signoff/function_$(STOP)
+
+# Constraints of the top on its synthesized netlist, which is release 1.2's.
+# CI routes no spare tile, so the grade tile's views stand in for its
+# timing; the two tiles share release 1.0's abstract.
+.PHONY: spare-top-early-synth
+spare-top-early-synth: g1120-tile-views
+	$(MAKE) --no-print-directory g1120-top-synth
+	$(MAKE) --no-print-directory $(STOP_SYNTH)/$(STOP).v
+	signoff run signoff/$(STOP).toml -D tile_views=$(GTILE_VIEWS) --early $(STOP_SYNTH)/$(STOP).v -j $(THREADS) \
+	  --out $(BUILD)/signoff/early_$(STOP)_synth

@@ -676,7 +676,7 @@ def group_centres(layout, macros, spares):
             for group, pts in points.items()}
 
 
-def check_coverage(report, layout, macros, sites, plan, spares, centres):
+def check_coverage(report, layout, macros, sites, plan, spares, centres, spread_limit):
     failures = []
     rows, height = cover_rows(layout, sites)
     lows = sorted(rows)
@@ -716,6 +716,20 @@ def check_coverage(report, layout, macros, sites, plan, spares, centres):
                 failures.append(f"group {group:02d}: {offset:.2f} um from its planned point")
         else:
             details.append(f"group {group:02d}: not placed, planned ({x:.2f}, {y:.2f})")
+    # a group must stay together: a cell dragged off would leave its part
+    # of the grid without that kind while the centre barely moves
+    widest = (0.0, None)
+    for name, (group, _, _) in spares.items():
+        centre = cell_centre(layout, macros, name)
+        if centre and group in centres:
+            spread = math.dist(centre, centres[group])
+            if spread > widest[0]:
+                widest = (spread, name)
+            if spread > spread_limit:
+                failures.append(f"{unescape(name)} is {spread:.2f} um from its group's centre, more than {spread_limit} um")
+    if widest[1]:
+        details.append(f"widest group cell {unescape(widest[1])}, {widest[0]:.2f} um from its group's centre "
+                       f"(limit {spread_limit} um)")
     where = f", worst {unescape(worst[1])} {worst[0]:.2f} um" if worst[1] else ""
     if worst[1] and not centres:
         where += " from a planned point"
@@ -785,6 +799,8 @@ def main():
     parser.add_argument("--lef", nargs="+", default=default_lefs)
     parser.add_argument("--chains", help="chains as domain:scan_in:scan_out, separated by spaces")
     parser.add_argument("--items", help="item numbers to run, separated by commas")
+    parser.add_argument("--spread", type=float, default=8.0,
+                        help="largest distance in um from a spare cell to its group's centre")
     args = parser.parse_args()
 
     report = Report()
@@ -823,7 +839,7 @@ def main():
     if 6 in selected:
         check_chains(report, netlist, chains, flops, domain_of)
     if 7 in selected:
-        check_coverage(report, layout, macros, sites, plan, spares, centres)
+        check_coverage(report, layout, macros, sites, plan, spares, centres, args.spread)
     if 8 in selected and plan.reach:
         check_reach(report, layout, macros, plan, spares, centres, netlist)
     if 9 in selected:
