@@ -1337,7 +1337,10 @@ Creation, connections and protection
   by another means: the step after the tree (``flow/common/spares_post_cts.tcl``,
   ahead of the release's post-tree repair) marks them dont_touch, and
   marks every spare cell FIRM, so that later legalization places other
-  cells around them.
+  cells around them. The same step moves each spare flop's scan enable to
+  the net of the nearest scan flop of the design, a leaf of the enable's
+  buffer tree: the placement repair had hung the spares of ten top groups
+  on one net down the strip, which broke the slew limit at sign-off.
 
 How the checks see them
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1366,7 +1369,13 @@ How the checks see them
   covered area (the tile's core, the top's strip) is within the allowed
   distance of a group's centre, and every group's centre is within that
   distance of its planned point. It fails on release 1.2's databases
-  (``make spare-check-fail``).
+  (``make spare-check-fail``). ``make spare-check-faults`` plants one
+  fault per item in copies of both routed databases (a gate removed, an
+  input untied, an output or a flop's output given a load, a clock moved
+  to a logic net, a flop taken off its chain, a group moved by 30 um and
+  a cell dragged 12 um from its group, the top's ``cfg_clk`` flop removed
+  near the register block, a cell unplaced) and requires the check to
+  fail the targeted item in each, after passing the unmodified database.
 
 Expected cost against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
