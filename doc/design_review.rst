@@ -13,7 +13,11 @@ review of the plan of release 1.1 (the output-stall counter and its ECO).
 G findings come from the review of the speed grade's plan in the
 architecture (G-1 to G-5) and from a reading of the grade's plan in the
 specification, section Release 1.2, by a reviewer who had only the
-requirements, the architecture and that plan (G2-1 to G2-16).
+requirements, the architecture and that plan (G2-1 to G2-16). S findings
+come from the review of the spare-cell base's plan in the architecture
+(S-1 to S-5) and from a reading of the plan in the specification, section
+Release 1.3, by a reviewer who had only the requirements, the architecture
+and that plan (S2-1 to S2-7).
 
 .. list-table::
    :header-rows: 1
@@ -448,3 +452,63 @@ requirements, the architecture and that plan (G2-1 to G2-16).
      - Corrected: the budgets count from the mean clock arrival at the
        registers of the level that is timed.
      - Sign-off ``slack`` of both grade levels.
+   * - S-1
+     - Spare flops left off the chains break full scan as soon as a metal-only fix uses one, and the chain check counts them as flops on no chain.
+     - high
+     - Spare flops are SDFHx1 scan flops, sinks of their domain's tree, created before the stitching step, which chains them by place; a fix rewires only the data input and the output.
+     - Spare check items 5 and 6 and the scan shift through every chain of both routed spare levels (``make spare-scan-shift-tile``, ``make spare-scan-shift-top``), with the spare flops in the chain lengths.
+   * - S-2
+     - A spare check that holds every input tied and every output open fails on every correct spare flop, whose clock and scan pins are connected.
+     - medium
+     - The check holds gate inputs and flops' data inputs tied, gate outputs open, flop outputs driving only the next scan input, and each flop on its domain's tree and chain.
+     - ``make spare-check-tile`` and ``make spare-check-top`` passing on both spare levels; ``make spare-check-fail`` on release 1.2's databases.
+   * - S-3
+     - The tile starts at 58.44% of a fixed core against a band of 57 to 59%, so spares of 1% of the core would fail the floorplan check.
+     - medium
+     - Nine groups of 1.895 um2, 17.06 um2 in all, put the tile at 58.94%; the floorplan check counts the spare area.
+     - ``make spare-tile-check`` (utilization item with the spares).
+   * - S-4
+     - A metal-only fix cannot add cells, so a new path into an SRAM input (about 50 ps of hold) can't meet fast-corner hold with one buffer and two inverters.
+     - medium
+     - Each group holds two (tile) or three (top) of the kit's hold buffers; the plan's mapped fixes give setup and fast-corner hold.
+     - ``make spare-fixes`` (masked enable through HB4 and HB2: +185 ps of hold at the fast corner); the next release's ECO sign-off.
+   * - S-5
+     - A group near the register block with ``clk`` flops alone can't serve a register-port fix without moving a flop to the other tree.
+     - medium
+     - Every group within 40 um of the register block's cells holds a ``cfg_clk`` flop beside its ``clk`` flop.
+     - Spare check item 8 (reach) on ``dgr_top_spare``; chain 9's length in the scan shift of the top.
+   * - S2-1
+     - The mapped status bit fed the AOI21 straight into the flop, so the bit followed its condition a cycle late instead of holding: no hold term and no reset.
+     - medium
+     - The bit is held in QN: ``QN' = (QN | s) & reset_n`` with an AO22 (one input tied high) and an OAI21, read through the second AO22.
+     - ``make spare-fixes`` (status_set and status_read rows, hold loop at the fast corner).
+   * - S2-2
+     - The coverage item bounds only a group's centre: one spare dragged to a corner moves the centre 2.5 um and leaves its kind 17.5 um from a cell.
+     - low
+     - The check also bounds each spare's distance from its group's centre (8 um).
+     - Spare check item 7 on both spare levels (widest cell 7.55 um in the tile, 5.62 um at the top).
+   * - S2-3
+     - The check is seen to fail only on databases without spares, which does not exercise its other failure paths.
+     - low
+     - ``make spare-check-faults`` plants one fault an item in copies of both routed spare databases and requires the check to fail that item in each, after passing the unmodified database.
+     - ``make spare-check-faults`` in ``make signoff`` (9 faults in the tile, 10 at the top).
+   * - S2-4
+     - The tie rule as written put 17 pins on the ``tielo`` of a top group with two flops.
+     - low
+     - Pins shared evenly between the two ties, at most 16 each.
+     - Spare check item 2; the creation step stops on a tie over 16 pins.
+   * - S2-5
+     - The fix budget of about 300 ps was short: the masked enable's chain is about 393 ps, and the timing had no uncertainty or OCV.
+     - low
+     - ``make spare-fixes`` applies 28 ps and 8 ps of uncertainty and 5% of OCV; the plan states about 490 ps for a fix with hold buffers.
+     - ``make spare-fixes``.
+   * - S2-6
+     - Reach has 6.35 um of margin: group 07 lies 46.35 um from the register block's cells, so a register block placed further north would leave it without a ``cfg_clk`` flop.
+     - low
+     - None in the plan: the reach item judges the placed block on every build and fails if it moves.
+     - Spare check item 8 (register block at y = 20.25 to 51.84 um in ``dgr_top_spare``).
+   * - S2-7
+     - The plan said the four-state reset check counts the spare flops, but it runs on the RTL.
+     - low
+     - Plan corrected: the check runs on release 1.2's RTL and does not see the spares.
+     - ``make spare-xcheck``.
