@@ -41,8 +41,89 @@ them. The grade reads release 1.0's LEF and places each pin exactly there,
 and fails if the netlist's ports and the LEF's pins differ (seen on a LEF
 with ``in_data[7]`` taken out: "the netlist has 368 signal ports, ... has
 367 signal pins"). Setup in the flow's timer rose from +39.6 to +89.4 ps
-with release 1.0's pins, and ``in_valid`` from +79.9 to +150.5 ps. The
-cause was not traced further.
+with release 1.0's pins, and ``in_valid`` from +79.9 to +150.5 ps. Release
+1.3 traced the cause with a rebuild of build 1, below.
+
+Pin placement and slack. The release's pin script and release 1.0's abstract
+put every signal pin on the same edge, on M5 and in the same order. With the
+script the north group (``in_valid``, ``in_ready``, ``in_kind``, ``in_data``)
+lies 2.88 um further east, and no south pin moves more than 1.6 um. A rebuild
+with the release's pin script and build 3's scan enable buffers reproduced
+build 1 (placed -23.1 ps on the same reset path, routed +37.0 ps and
+``in_valid`` +79.2 ps). After the tree the rebuild was ahead of build 3. The
+two part at the repair after global routing. In build 3 its sizing pass was
+kept, with 607 cells resized (453 of them to SLVT), and raised the repair's
+worst slack from +17.4 to +78.4 ps. In the rebuild the same pass lowered it
+from +34.3 to +32.9 ps and was taken back, and no endpoint was under the
+10 ps margin, so no cell changed. Routed, both builds are limited by
+``out_ready`` through the output link's stall logic to ``u_link_out.word``,
+from the same pin and an input buffer 8.6 and 9.3 um from it. Of the 50.3 ps
+between them, 34.9 ps lie in the data path and 13.4 ps in the register's setup
+time, because the rebuild drives the next-state gates through a BUFx6f and a
+BUFx3 with 30 loads (65 ps slew) into an RVT AO332x1, where build 3 has one
+BUFx10 and SLVT AO32x1 gates. The clock adds 2.1 ps, as the port reference is
+11.5 ps later in the rebuild and the capture registers 9.3 ps later. At
+``in_valid`` the global placement also put the input buffer 47.5 um from the
+pin, beside its logic, where build 3 has it 4.8 um away, so the port's wire
+and the buffer take 59.4 ps against 25.6 ps. A sizing pass alone on the
+rebuild's global route database, with a 60 ps margin, reached +97.1 ps setup
+and +132.3 ps at ``in_valid``, with +14.1 ps hold at the slow corner. The
+difference therefore comes from the repair steps that the flow kept, not from
+the pins. The rebuild was not signed off, its scan enable step placed two buffers
+where build 3 has four, and the sizing probe's fast-corner hold and SLVT
+share were not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 32 12 18
+
+   * - Build
+     - Stage
+     - Setup
+     - Worst path
+     - ``in_valid``
+     - ``in_valid`` pin to register
+   * - 1, rebuilt
+     - after the tree
+     - +39.3 ps
+     - ``out_ready`` to ``u_link_out.word[100]``
+     - +122.3 ps
+     - 31.7 um
+   * - 3
+     - after the tree
+     - +32.2 ps
+     - ``u_sequencer.head[1]`` to ``u_link_in.spare_data[122]``
+     - +97.1 ps
+     - 34.5 um
+   * - 1, rebuilt
+     - global route
+     - +33.3 ps
+     - ``out_ready`` to ``u_link_out.word[19]``
+     - +63.4 ps
+     - 56.3 um
+   * - 3
+     - global route
+     - +79.9 ps
+     - ``u_tile_0_3/scan_out[1]`` to ``scan_out[1]``
+     - +119.5 ps
+     - 40.7 um
+   * - 1, rebuilt
+     - routed
+     - +37.0 ps
+     - ``out_ready`` to ``u_link_out.word[6]``
+     - +79.2 ps
+     - 56.3 um
+   * - 3
+     - routed
+     - +87.3 ps
+     - ``out_ready`` to ``u_link_out.word[217]``
+     - +142.0 ps
+     - 40.7 um
+
+Slacks are of the functional mode at the slow corner, with placement
+estimates after the tree, global route estimates and extracted parasitics
+when routed. The distance is Manhattan, from the pin's centre to the D pin of
+the register that ends the path.
 
 Scan enable. The top has rows only in its strip, so a net from the strip
 to the tiles can be buffered only at its source. In build 2 one BUFx8
