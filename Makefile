@@ -90,7 +90,7 @@ SIGNOFF_STEPS := signoff-build tile-check tile-reports g1120-tile-check g1120-ti
 	eco1-floorplan-check eco1-flat-timing eco1-insertion eco1-ir-columns eco1-views-check \
 	g1120-floorplan-check g1120-flat-timing g1120-insertion g1120-accfile g1120-top-check g1120-top-outline g1120-ir-columns g1120-views-check \
 	spare-check-tile spare-check-top spare-check-fail spare-check-faults spare-floorplan-check spare-flat-timing spare-insertion spare-accfile \
-	spare-top-check spare-top-outline spare-ir-columns spare-views-check \
+	spare-top-check spare-top-outline spare-ir-columns spare-block-slack spare-views-check \
 	signoff-scan-tile signoff-scan-top eco1-scan-shift g1120-scan-shift-tile g1120-scan-shift-top spare-scan-shift-tile spare-scan-shift-top \
 	xcheck eco1-xcheck g1120-xcheck spare-xcheck counter-read
 

@@ -500,8 +500,8 @@ and that plan (S2-1 to S2-7).
    * - S2-5
      - The fix budget of about 300 ps was short: the masked enable's chain is about 393 ps, and the timing had no uncertainty or OCV.
      - low
-     - ``make spare-fixes`` applies 28 ps and 8 ps of uncertainty and 5% of OCV; the plan states about 490 ps for a fix with hold buffers.
-     - ``make spare-fixes``.
+     - ``make spare-fixes`` applies 28 ps and 8 ps of uncertainty and 5% of OCV; the plan states what each fix's cells add (150 ps for a decode, 370 ps for a masked enable with hold buffers) and counts the endpoints of the register block, sequencer and output link with that much slack.
+     - ``make spare-fixes``; ``make spare-block-slack``.
    * - S2-6
      - Reach has 6.35 um of margin: group 07 lies 46.35 um from the register block's cells, so a register block placed further north would leave it without a ``cfg_clk`` flop.
      - low

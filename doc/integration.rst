@@ -671,3 +671,43 @@ at the pins may need up to 92 ps more hold on ``in_data`` at the slow
 corner. The figures come from ``scripts/compare_views.py`` on the views
 of release 1.0 and of the grade built in the same folder, listed by port
 group.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 (``clk`` at 893 ps, ``OUTPUT_STALLS``
+included) laid out again at both levels with spare cells, as the base
+for later metal-only fixes. For chip integration:
+
+- The LEF of the block and of the tile are release 1.0's, byte for byte
+  (``make spare-views-check`` compares them). The Liberty views have
+  release 1.0's pins and arcs; their values are those of a new layout.
+- Spares by level and place. Each group holds 2 INVx2, 2 NAND2x1,
+  2 NOR2x1, AOI21x1, OAI21x1, 2 AO22x1 (one of them, with an inverter,
+  the multiplexer that the kit lacks), XOR2x2, BUFx6f, hold buffers
+  (HB2xp67 and HB4xp67 in the tile, and HB1xp67 at the top), one SDFHx1
+  on ``clk``, near the register block one more SDFHx1 on ``cfg_clk``, and
+  a TIELOx1 and a TIEHIx1 that hold its unused inputs. Cells are named
+  ``spare_g<NN>_<kind>_<i>``.
+
+  - Tile: nine groups on a three by three grid at x = 9.84, 27.35 and
+    44.86 um and y = 12.06, 34.02 and 55.98 um, 153 cells, 17.06 um2,
+    in each of the sixteen tile instances.
+  - Top: sixteen groups on the spine strip's centre line (x = 155.39 um),
+    eleven at 27.3 um pitch from y = 15.82 um and five more between the
+    southern six; groups 01 to 06 (y up to 84.12 um) also hold a
+    ``cfg_clk`` flop. 294 cells, 33.4 um2.
+
+- Scan chains with the spare flops: the tile's two chains hold 1,839
+  flops each (3 and 6 spares), so chains 0 to 7 through two tiles hold
+  7,356 flops; chain 8 holds 3,430 (16 spares) and chain 9 holds 92 on
+  ``cfg_clk`` (6 spares). The flops are stitched by their places, so a
+  test program must be generated for this release.
+- What a metal-only fix on this base must keep: every cell, its master
+  and its place (the base layers), the tie cells on every spare input
+  that the fix does not use, the clock tree and its sinks, the spare
+  flops' clock, scan enable and chain connections (a fix rewires only a
+  spare flop's functional data input and taps its output), release
+  1.0's pins and outline, and the hold at the SRAM inputs (about 50 ps
+  at every corner), met with the group's hold buffers. Figures for fixes
+  of the planned kinds are in the specification, section Release 1.3.

@@ -1273,13 +1273,14 @@ setup, 8 ps hold) and 5% of OCV:
      - +597 ps
      - +74 ps
 
-The group adds at most four levels to a path, and with its hold buffers
-about 490 ps at the slow corner (the masked enable), so a fix of that
-kind meets setup on a path that has about that much slack; the plain
-gate fixes need about 300 ps. The record of ``dgr_top_spare`` gives the
-worst slack into the register block, the sequencer and the output link.
-A fix on the datapath's worst paths (+36 ps in the tile) does not fit,
-and is not what the base is for. The SRAM inputs need about 50 ps of
+The paths start at a launching flop's clock-to-output (118 ps at the slow
+corner), so the group's cells add about 150 ps for a decode, 185 ps for
+a select and 370 ps for a masked enable with its hold buffers. A fix meets
+setup on a path that has that much slack. ``make spare-block-slack``
+counts the data inputs of the register block, the sequencer and the
+output link that have it on the routed top; the record of
+``dgr_top_spare`` gives the figures. A fix on the datapath's worst paths
+(+36 ps in the tile) does not fit, and is not what the base is for. The SRAM inputs need about 50 ps of
 hold at every corner: HB4 then HB2 add about 120 ps at the fast corner,
 which covers that and about 100 ps of clock skew between a top register
 and an SRAM. The figures are estimates on local wires; a fix is signed

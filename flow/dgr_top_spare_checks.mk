@@ -96,3 +96,15 @@ signoff-spare-top:
 spare-flat-timing spare-insertion spare-accfile: spare-%:
 	$(MAKE) --no-print-directory top-$* TOP_DATABASE=$(STOP_RESULTS) TOP_REPORTS=$(STOP_REPORTS) TOP_LOGS=$(STOP_BUILD)/logs \
 	  TOP_TILE_DATABASE=$(STILE_BUILD)/results TILE_VIEWS=$(STILE_VIEWS) TOP_SDC_DIR=constraints/g1120 TOP_SIGNOFF_RUN=$(STOP_SIGNOFF_RUN)
+
+# worst slack into the register block, the sequencer and the output link,
+# where the spare groups are denser, at both corners
+SPARE_BLOCKS := u_regs u_sequencer u_link_out
+.PHONY: spare-block-slack
+spare-block-slack:
+	for corner in slow fast; do \
+	  $(dgr_top_spare_ORFS) run REPORT_STAGE=6_final RUN_SCRIPT=$(ROOT)/flow/common/block_slack.tcl RUN_LOG_NAME_STEM=block_slack_$$corner \
+	    CORNERS=$$corner REPORT_SDC=$(ROOT)/constraints/g1120/$(TOP)_func.sdc BLOCK_PREFIXES="$(SPARE_BLOCKS)" \
+	    REPORT_FILE=$(STOP_REPORTS)/block_slack_$$corner.txt || exit 1; \
+	  cat $(STOP_REPORTS)/block_slack_$$corner.txt; \
+	done
