@@ -1390,3 +1390,48 @@ Expected cost against release 1.2
   sixteen tiles' spares add about 1.5 mW.
 - Both levels are judged against release 1.2's records in each level's
   run record.
+
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels closed with release 1.2's netlists, constraints and scripts
+and the spare steps, with one change found at sign-off: each spare flop's
+scan enable now joins the net of the nearest scan flop after the tree,
+since the placement repair had hung the top's spare flops on one long
+net that broke the slew limit. No RTL change was needed. Against release
+1.2, from the ``make signoff`` runs of both releases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Tile
+     - Top
+   * - spares
+     - 9 groups, 153 cells, 17.06 um2
+     - 16 groups, 294 cells, 33.4 um2
+   * - utilization
+     - 58.94% with the spares (58.44% without)
+     - cell area 2,711.3 um2 (2,664.3 um2)
+   * - setup at sign-off, slow corner
+     - +30.6 ps (+36.1 ps)
+     - +75.8 ps (+88.0 ps)
+   * - hold at sign-off
+     - +8.9 ps (+8.4 ps)
+     - +8.4 ps (+7.7 ps)
+   * - insertion and skew, slow corner
+     -
+     - 309.3 and 60.1 ps (306.7 and 53.6 ps)
+   * - power on the workload, typical corner
+     - 7.16 mW (7.13 mW)
+     - 165.8 mW (165.2 mW)
+   * - static drop
+     - 0.34% (0.32%)
+     - 1.38%, 1.29% at the SRAMs (1.38%)
+
+The register block has room for a three-gate fix (150 ps) on 270 of its
+295 data inputs at the slow corner, the sequencer on 162 of 271 and the
+output link on 27 of 412 (``make spare-block-slack``). The figures come
+from the runs recorded in ``runs/dgr_tile_spare/closure.rst``,
+``runs/dgr_top_spare/closure.rst`` and ``runs/release_1_3.rst``.

@@ -24,6 +24,92 @@ runs were made with ``--record``: the rows of the three earlier
 configurations came out unchanged, and the grade's rows equal those of
 the development build.
 
+Targets against results
+-----------------------
+
+Figures are from the ``make signoff`` run of commit 5fcbef3 (this record),
+which gave the same databases and figures as the development runs of
+commit 9c33b13 recorded in ``runs/dgr_tile_g1120/closure.rst`` and
+``runs/dgr_top_g1120/closure.rst``. Both levels are laid out as
+``dgr_tile_g1120`` and ``dgr_top_g1120`` with their own limits (the locked
+limits with ``clk``'s functional period alone changed, checked by ``make
+g1120-limits``) and constraints (``constraints/g1120``). No RTL change was
+needed. Nothing is open.
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 36 24
+
+   * - Target
+     - Specification
+     - Release 1.2
+     - Run
+   * - Compute clock, setup at SS, sign-off
+     - 893 ps
+     - tile +36.1 ps, top +88.0 ps
+     - sign-off of both levels
+   * - Setup, flat
+     - no negative slack
+     - +30.3 ps (inside a tile), port reference equal to sign-off's
+     - ``make g1120-flat-timing``
+   * - Hold, slow and fast
+     - no negative slack
+     - tile +8.4 ps, top +7.7 ps; flat +8.0 ps
+     - sign-off, ``make g1120-flat-timing``
+   * - Throughput
+     - at most 128 cycles per visibility
+     - 128.0
+     - sign-off ``bench``
+   * - Insertion delay and skew
+     - 595 ps, 100 ps
+     - 306.7 / 53.6 ps slow, 203.8 / 45.0 ps fast
+     - ``make g1120-insertion``
+   * - Accumulator-file ports, every tile
+     - no negative slack
+     - +199.2 ps setup, +38.9 ps hold
+     - ``make g1120-accfile``
+   * - Clock slew at the typical corner
+     - at most 60 ps
+     - tile 31.7 ps, top 29.6 ps
+     - sign-off
+   * - SLVT share
+     - at most 32%
+     - tile 7.72%, top 5.22%
+     - ``make g1120-top-check``
+   * - Tile starting utilization
+     - 58 +- 1%
+     - 58.44%
+     - ``make g1120-tile-check``
+   * - Channels
+     - at most 12 um
+     - 11.976 um
+     - ``make g1120-top-check``
+   * - Static IR drop
+     - 1% tile, 2% top
+     - tile 0.32%, top 1.38%
+     - sign-off, ``make g1120-ir-columns``
+   * - Power, workload at the typical corner
+     - 
+     - 165.2 mW (tile 7.13 mW)
+     - sign-off of the top
+   * - Outline, die area
+     - release 1.0's
+     - 310.77 x 304.83 um, 94,732 um2; tile 3,721.9 um2
+     - sign-off goals, ``make g1120-top-outline``
+   * - Hand-off LEF of both levels
+     - equal to release 1.0's
+     - equal
+     - ``make g1120-views-check``
+   * - Mutants and coverage
+     - sign-off bars
+     - tile 93.3%, top 30 of 30 and 18 of 20 control; top lines 99.9%, branches 99.4%
+     - sign-off of both levels
+   * - Sign-off
+     - SIGNOFF PASS at both levels
+     - tile PASS, top PASS
+     - ``runs/signoff.csv``
+
 Releases 1.0 and 1.1 in the same run
 ------------------------------------
 

@@ -220,3 +220,33 @@ tile abstract are estimates.
      - 0 beyond stock
      - die 94,732 um2, LEF of both levels equal to release 1.0's
      - ``release_1_2.rst`` (SIGNOFF PASS, all five)
+   * - spare tile, builds 1 to 4
+     - 50e2a8f, 6eeacfa
+     - placement to GDS, whole sign-off
+     - placed +18.5; routed +24.5, then +24.2 (build 4); +30.6 at sign-off
+     - 0
+     - +8.9
+     - 0
+     - 0 beyond stock
+     - 58.94% with 153 spares (17.06 um2), 58.44% without
+     - ``dgr_tile_spare/closure.rst`` (SIGNOFF PASS)
+   * - spare top, builds 1 to 3
+     - 50e2a8f, 6eeacfa
+     - placement to GDS, whole sign-off, own checks
+     - placed -13.3; +75.8 at sign-off in build 3
+     - 0
+     - +8.4
+     - 0
+     - 0 beyond stock
+     - 294 spares (33.4 um2); build 2: slew 355 ps at spare scan enables
+     - ``dgr_top_spare/closure.rst`` (SIGNOFF PASS in ``make signoff``)
+   * - release 1.3, clean clone, ``make signoff`` and release runs
+     - 29198e7
+     - GDS and views of four releases, whole sign-off of seven configurations
+     - tile +30.6, top +75.8 (flat +24.3)
+     - 0
+     - +8.4 (flat +8.3)
+     - 0
+     - 0 beyond stock
+     - die 94,732 um2, LEF of both levels equal to release 1.0's
+     - ``release_1_3.rst`` (SIGNOFF PASS, all seven)

@@ -23,6 +23,18 @@ dgr_tile_g1120,setup_slack_ns,0.036118
 dgr_tile_g1120,synth_cells,11680
 dgr_tile_g1120,timed_endpoints,14848
 dgr_tile_g1120,wire_length_um,69020.3
+dgr_tile_spare,cell_area_um2,2451.98
+dgr_tile_spare,core_area_um2,3461.47
+dgr_tile_spare,die_area_um2,3721.92
+dgr_tile_spare,excepted_endpoints,0
+dgr_tile_spare,exceptions,2
+dgr_tile_spare,hold_slack_ns,0.008932
+dgr_tile_spare,period_ns,0.893
+dgr_tile_spare,power_mw,7.16336
+dgr_tile_spare,setup_slack_ns,0.030615
+dgr_tile_spare,synth_cells,11680
+dgr_tile_spare,timed_endpoints,14866
+dgr_tile_spare,wire_length_um,70211.7
 dgr_top,bench_cycles_per_visibility,128
 dgr_top,cell_area_um2,2632.01
 dgr_top,core_area_um2,7708.08
@@ -65,3 +77,17 @@ dgr_top_g1120,setup_slack_ns,0.088037
 dgr_top_g1120,synth_cells,10900
 dgr_top_g1120,timed_endpoints,21606
 dgr_top_g1120,wire_length_um,487037
+dgr_top_spare,bench_cycles_per_visibility,128
+dgr_top_spare,cell_area_um2,2711.3
+dgr_top_spare,core_area_um2,7708.08
+dgr_top_spare,die_area_um2,94732
+dgr_top_spare,excepted_endpoints,612
+dgr_top_spare,exceptions,17
+dgr_top_spare,hold_slack_ns,0.008352
+dgr_top_spare,max_delays_ns,15.893
+dgr_top_spare,period_ns,0.893
+dgr_top_spare,power_mw,165.773
+dgr_top_spare,setup_slack_ns,0.075838
+dgr_top_spare,synth_cells,10900
+dgr_top_spare,timed_endpoints,21650
+dgr_top_spare,wire_length_um,486106
