@@ -260,7 +260,9 @@ cycles.
      - ``STATUS``
      - RO
      - ``[0]`` idle, ``[1]`` subgrid frame open, ``[2]`` resynchronizing
-       after a compute reset, ``[12:8]`` passes queued or running (0 to 16)
+       after a compute reset, ``[3]`` output stalled (new in release 1.4),
+       ``[12:8]`` passes queued or running (0 to 16), ``[31:28]`` metal
+       revision (new in release 1.4); other bits read 0
    * - ``0x003``
      - ``DROPPED_PIXELS``
      - RO
@@ -303,6 +305,25 @@ counted. Addresses ``0x009`` to
 ``0x3FF`` and ``0x600`` to ``0xFFF`` are unmapped. Up to release 1.0,
 ``0x008`` was unmapped as well. ``STATUS[0]`` (idle) is 1 when no pass is queued or running and no held
 drain is pending. Collection of the last drain may still be going on.
+
+``STATUS[3]`` (output stalled) is set at every rising ``clk`` edge at
+which ``out_valid`` is high and ``out_ready`` is low, whatever
+``OUTPUT_STALLS`` holds: the counter stops at 65,535, the bit does not.
+It is cleared by a compute reset, and when the compute domain answers a
+``STATUS`` read without error, at edge 3 of the counter read below. A
+``STATUS`` read returns the bit as it stands after edge 2, like the
+counters. A stall at the clearing edge 3 itself sets the bit again: set
+wins over clear, so no stalled edge goes unreported. A ``STATUS`` write
+(completed with ``cfg_error``), a ``WTERM`` access, a read of any other
+register and an access refused during a compute reset clear nothing. A
+configuration reset alone leaves the bit as it is; see the configuration
+reset below for the one read that it abandons after the clear.
+
+``STATUS[31:28]`` (metal revision) reads 1 from release 1.4 on, the first
+change made in metal alone on the base of release 1.3. It read 0 in
+releases 1.0 to 1.3, where ``STATUS[31:13]`` all read 0; software tells a
+die with the release 1.4 change from one without by this field. Up to
+release 1.3, ``STATUS[3]`` read 0 as well.
 
 A read of a counter returns the count of the events at rising ``clk``
 edges up to a fixed edge of the access. The edges are numbered from the
@@ -424,3 +445,9 @@ Configuration reset alone (``cfg_rst_n``):
 - Only the register port's own state is cleared. An access in flight is
   abandoned without ``cfg_ack``. Compute traffic goes on with the
   configuration that the compute domain holds.
+- ``STATUS[3]`` keeps its value, with one exception: a ``STATUS`` read that
+  the compute domain has already answered (edge 3 of the counter read) has
+  cleared the bit, even when the configuration reset then abandons the
+  access before ``cfg_ack``. Such a read returns nothing, so the stalls that
+  it cleared go unreported; software that resets the register port in
+  mid-access reads ``OUTPUT_STALLS`` to learn of them (release 1.4).

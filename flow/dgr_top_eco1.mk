@@ -5,7 +5,7 @@ ECO1 := dgr_top_eco1
 ECO1_BUILD := $(BUILD)/$(ECO1)
 ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_SRC_REL := $(patsubst $(ROOT)/%,%,$(ECO1_SRC))
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES := $(sort $(wildcard eco/output_stalls_*.patch))
 ECO1_COPIED := rtl tb tests designs model
 
 # The copy is made afresh in a scratch folder and synchronized by content, so
