@@ -85,6 +85,20 @@ xcheck-tile:
 xcheck-top:
 	$(call xcheck_run,dgr_top,dgr_xcheck_top_tb)
 
+# the same check on a netlist with the kit's cell models and no timing: $(1)
+# bench top, $(2) file list, $(3) the run's name
+define xcheck_netlist_run
+	@mkdir -p $(SIM_BUILD)/xcheck
+	@poppy sim -f $(2) --top $(1) --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) \
+	  --cache $(SIM_BUILD)/cache --seed $(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/xcheck/$(3).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $(SIM_BUILD)/xcheck/$(3).log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "PASS  xcheck $(3)"; \
+	else \
+	  echo "FAIL  xcheck $(3), see $(SIM_BUILD)/xcheck/$(3).log"; grep -m 5 ERROR $(SIM_BUILD)/xcheck/$(3).log; exit 1; \
+	fi
+endef
+
 # scan shift through every chain of a stitched netlist, with the kit's cell models and no timing
 SCAN_TILE_NETLIST ?= $(BUILD)/dgr_tile/dgr_tile_placed.v
 SCAN_TOP_NETLIST ?= $(BUILD)/dgr_top/dgr_top_placed.v
