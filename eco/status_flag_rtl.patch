@@ -10,7 +10,16 @@ diff -ruN a/rtl/dgr_regs_core.sv b/rtl/dgr_regs_core.sv
  
    typedef enum logic [1:0] {
      IDLE,
-@@ -85,7 +87,7 @@
+@@ -72,6 +74,8 @@
+   logic        wterm_access;
+   logic [31:0] register_data;
+   logic        register_error;
++  logic        output_stalled;
++  logic        status_select;
+ 
+   assign start = request && !acknowledge && state == IDLE;
+   assign wterm_access = request_address[11:9] == 3'b010;
+@@ -85,7 +89,7 @@
          register_data[SHIFT_WIDTH-1:0] = control_shift;
          register_error = 1'b0;
        end
@@ -19,7 +28,7 @@ diff -ruN a/rtl/dgr_regs_core.sv b/rtl/dgr_regs_core.sv
        12'h003: register_data[15:0] = counter[0];
        12'h004: register_data[15:0] = counter[1];
        12'h005: register_data[15:0] = counter[2];
-@@ -96,6 +98,25 @@
+@@ -96,6 +100,22 @@
      endcase
    end
  
@@ -27,9 +36,6 @@ diff -ruN a/rtl/dgr_regs_core.sv b/rtl/dgr_regs_core.sv
 +  // stalls, whatever OUTPUT_STALLS holds, and cleared when a STATUS read is
 +  // answered. A stall at the clearing edge wins. The select is the
 +  // response's own: the access starts out of reset at address 0x002.
-+  logic status_select;
-+  logic output_stalled;
-+
 +  assign status_select = start && reset_n && request_address == 12'h002;
 +
 +  always_ff @(posedge clk) begin

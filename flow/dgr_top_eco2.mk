@@ -23,7 +23,7 @@ eco2-sources:
 
 # the patched copy synthesized with the grade's settings: sign-off's
 # files.synth, which equivalence compares with the ECO's netlist
-dgr_top_eco2_MACRO_SLOW_LIBS := $(dgr_top_g1120_MACRO_SLOW_LIBS)
+dgr_top_eco2_MACRO_SLOW_LIBS := $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram_256x64.lib $(BUILD)/dgr_tile_g1120/views/dgr_tile_slow.lib
 $(eval $(call synth_rules,$(ECO2),$(ECO2),))
 .PHONY: eco2-synth
 eco2-synth: eco2-sources
@@ -50,3 +50,43 @@ function-eco2-ci: eco2-sources
 model-test-eco2: eco2-sources
 	mkdir -p $(BUILD)/model
 	$(PYTHON) -m pytest -q -o cache_dir=$(BUILD)/model/pytest_cache_eco2 $(ECO2_SRC)/model
+
+# the ECO's layout runs in a work folder of its own, with release 1.3's flow settings
+ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/dgr_top_spare/config.mk WORK_HOME=$(ECO2_BUILD) \
+	RESULTS_DIR=$(ECO2_BUILD)/results LOG_DIR=$(ECO2_BUILD)/logs \
+	REPORTS_DIR=$(ECO2_BUILD)/reports OBJECTS_DIR=$(ECO2_BUILD)/objects \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+ECO2_CONNECTIONS := flow/$(ECO2)/connections.txt
+ECO2_START := $(BUILD)/dgr_top_spare/results
+
+# the ECO on release 1.3's routed top, then the final report and the GDS
+ECO2_INPUTS = $(ECO2_START)/6_final.odb $(ECO2_START)/6_1_fill.sdc $(ECO2_CONNECTIONS) flow/$(ECO2)/eco.tcl \
+	$(BUILD)/dgr_tile_spare/results/6_final.gds
+
+.PHONY: eco2-route eco2-final
+eco2-route: spare-top-final
+	@$(call pnr_guard,$(ECO2_BUILD)/results/6_1_fill.odb,$(ECO2_INPUTS))
+	@if [ -f $(ECO2_BUILD)/results/6_1_fill.odb ]; then echo "the ECO's database is up to date"; else \
+	  mkdir -p $(ECO2_BUILD)/results $(ECO2_BUILD)/logs $(ECO2_BUILD)/reports && \
+	  cp $(ECO2_START)/6_final.odb $(ECO2_BUILD)/results/eco2_start.odb && \
+	  cp $(ECO2_START)/6_1_fill.sdc $(ECO2_BUILD)/results/eco2_start.sdc && \
+	  $(ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(ECO2)/eco.tcl RUN_LOG_NAME_STEM=eco2 \
+	    ECO_CONNECTIONS=$(ROOT)/$(ECO2_CONNECTIONS) && \
+	  test -f $(ECO2_BUILD)/results/6_1_fill.odb && \
+	  cp $(ECO2_BUILD)/results/eco2_start.sdc $(ECO2_BUILD)/results/6_1_fill.sdc && \
+	  $(call pnr_stamp,$(ECO2_BUILD)/results/6_1_fill.odb,$(ECO2_INPUTS)); fi
+
+eco2-final: eco2-route
+	@$(call pnr_guard,$(ECO2_BUILD)/logs/6_report.log,$(ECO2_BUILD)/results/6_1_fill.odb)
+	@if [ -f $(ECO2_BUILD)/logs/6_report.log ]; then echo "the ECO's final report is up to date"; else \
+	  $(ECO2_ORFS) do-6_report && $(ECO2_ORFS) do-gds && \
+	  $(call pnr_stamp,$(ECO2_BUILD)/logs/6_report.log,$(ECO2_BUILD)/results/6_1_fill.odb); fi
+
+# the wiring of every net against the start: only the listed nets change,
+# tapped nets keep their wiring, and nothing changes on V5 or above
+ECO2_HELD_LAYERS := V5 M6 V6 M7 V7 M8 V8 M9
+.PHONY: eco2-wires
+eco2-wires:
+	$(PYTHON) scripts/eco_wires.py --start $(ECO2_START)/6_final.def --final $(ECO2_BUILD)/results/6_final.def \
+	  --connections $(ECO2_CONNECTIONS) --held $(ECO2_HELD_LAYERS) --report $(ECO2_BUILD)/reports/eco2_wires.txt

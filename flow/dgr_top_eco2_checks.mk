@@ -1,0 +1,95 @@
+# Release 1.4: the project's own checks on the ECO's routed database, and
+# its hand-off views
+ECO2_RESULTS := $(ECO2_BUILD)/results
+ECO2_REPORTS := $(ECO2_BUILD)/reports
+ECO2_SIGNOFF_RUN := $(BUILD)/signoff/$(ECO2)
+ECO2_VIEWS := $(BUILD)/views_eco2
+
+# the terms of the connection list on release 1.3's netlist and on the ECO's
+.PHONY: eco2-terms eco2-terms-start
+eco2-terms-start:
+	$(PYTHON) scripts/eco2_terms.py --netlist $(ECO2_START)/6_final.v --connections $(ECO2_CONNECTIONS)
+
+eco2-terms:
+	$(PYTHON) scripts/eco2_terms.py --netlist $(ECO2_RESULTS)/6_final.v --connections $(ECO2_CONNECTIONS) --final
+
+.PHONY: eco2-floorplan-check eco2-top-check eco2-top-outline eco2-ir-columns
+eco2-floorplan-check:
+	$(PYTHON) scripts/check_top_floorplan.py --def $(ECO2_RESULTS)/6_final.def --config flow/$(TOP)/config.mk
+
+eco2-top-check:
+	$(PYTHON) scripts/channels.py --def $(ECO2_RESULTS)/6_final.def --tile-lef $(STILE_VIEWS)/dgr_tile.lef \
+	  --sram-lef $(TOP_SRAM_LEFS)
+	$(PYTHON) scripts/slvt_share.py $(ECO2_RESULTS)/6_final.v
+
+eco2-top-outline:
+	$(PYTHON) scripts/outline.py --def $(ECO2_RESULTS)/6_final.def --aspect-limit 1.1
+
+eco2-ir-columns:
+	$(MAKE) --no-print-directory top-ir-columns TOP_SIGNOFF_RUN=$(ECO2_SIGNOFF_RUN)
+
+# flat timing of both modes, insertion delay and skew, and the accumulator
+# file of every tile instance, on the ECO's database with the spare tile
+.PHONY: eco2-flat-timing eco2-insertion eco2-accfile
+eco2-flat-timing eco2-insertion eco2-accfile: eco2-%:
+	$(MAKE) --no-print-directory top-$* TOP_DATABASE=$(ECO2_RESULTS) TOP_REPORTS=$(ECO2_REPORTS) TOP_LOGS=$(ECO2_BUILD)/logs \
+	  TOP_TILE_DATABASE=$(STILE_BUILD)/results TILE_VIEWS=$(STILE_VIEWS) TOP_SDC_DIR=constraints/g1120 TOP_SIGNOFF_RUN=$(ECO2_SIGNOFF_RUN)
+
+# Scan shift through every chain of the ECO's netlist: the flag's spare flop
+# stays on chain 8 in its place.
+.PHONY: eco2-scan-shift
+eco2-scan-shift:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TILE_NETLIST=$(STILE_BUILD)/results/6_final.v \
+	  SCAN_TOP_NETLIST=$(ECO2_RESULTS)/6_final.v SCAN_TOP_OUT=$(ECO2_BUILD)/verif/scan
+
+# the four-state reset check and the counters' read edge on the patched copy
+.PHONY: eco2-counter-read
+eco2-counter-read: eco2-sources
+	$(MAKE) --no-print-directory counter-read GTOP_SRC=$(ECO2_SRC) SIM_BUILD=$(ECO2_BUILD)/verif
+
+# worst slack into the register block, the sequencer and the output link
+.PHONY: eco2-block-slack
+eco2-block-slack:
+	for corner in slow fast; do \
+	  $(ECO2_ORFS) run REPORT_STAGE=6_final RUN_SCRIPT=$(ROOT)/flow/common/block_slack.tcl RUN_LOG_NAME_STEM=block_slack_$$corner \
+	    CORNERS=$$corner REPORT_SDC=$(ROOT)/constraints/g1120/$(TOP)_func.sdc BLOCK_PREFIXES="$(SPARE_BLOCKS)" \
+	    REPORT_FILE=$(ECO2_REPORTS)/block_slack_$$corner.txt || exit 1; \
+	  cat $(ECO2_REPORTS)/block_slack_$$corner.txt; \
+	done
+
+# Hand-off views of the ECO's top, made as release 1.3's; the tile is
+# release 1.3's spare tile as it stands.
+.PHONY: eco2-views eco2-views-check eco2-views-compare
+eco2-views: eco2-final
+	mkdir -p $(ECO2_VIEWS)/$(TOP) $(ECO2_BUILD)/views
+	grep -v set_driving_cell $(ECO2_START)/2_floorplan.sdc > $(ECO2_BUILD)/views/$(ECO2)_views.sdc
+	for corner in slow typ fast; do \
+	  $(ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    VIEWS_STAGE=6_final VIEWS_SDC=$(ECO2_BUILD)/views/$(ECO2)_views.sdc VIEWS_DIR=$(ECO2_BUILD)/views || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode CORNERS=slow \
+	    HANDOFF_MODE_SDC=$(ROOT)/constraints/g1120/$(TOP)_$$mode.sdc HANDOFF_SDC=$(ECO2_VIEWS)/$(TOP)/$(TOP)_$$mode.sdc || exit 1; \
+	done
+	for kind in gds v spef; do cp $(ECO2_RESULTS)/6_final.$$kind $(ECO2_VIEWS)/$(TOP)/$(TOP).$$kind || exit 1; done
+	cp $(ECO2_BUILD)/views/$(TOP).lef $(ECO2_BUILD)/views/$(TOP)_{slow,typ,fast}.lib $(ECO2_VIEWS)/$(TOP)/
+	rm -rf $(ECO2_VIEWS)/$(TILE) $(ECO2_VIEWS)/check
+	cp -r $(SPARE_HANDOFF)/$(TILE) $(ECO2_VIEWS)/
+	cd $(ECO2_VIEWS) && find . -type f ! -name SHA256SUMS ! -path './check/*' | sort | xargs sha256sum > SHA256SUMS
+	@cat $(ECO2_VIEWS)/SHA256SUMS
+
+eco2-views-check:
+	@failed=""; \
+	$(MAKE) --no-print-directory views-check HANDOFF=$(ECO2_VIEWS) || failed="$$failed read-back"; \
+	$(MAKE) --no-print-directory eco2-views-compare || failed="$$failed comparison"; \
+	if [ -n "$$failed" ]; then echo "eco2-views-check: failed:$$failed"; exit 1; fi
+
+eco2-views-compare:
+	$(PYTHON) scripts/compare_views.py --lef $(HANDOFF)/$(TOP)/$(TOP).lef $(ECO2_VIEWS)/$(TOP)/$(TOP).lef \
+	  $(foreach corner,slow typ fast,--lib $(corner) $(SPARE_HANDOFF)/$(TOP)/$(TOP)_$(corner).lib $(ECO2_VIEWS)/$(TOP)/$(TOP)_$(corner).lib) \
+	  --tolerance-ps $(VIEWS_TIME_TOLERANCE_PS) --names "release 1.3" "release 1.4"
+
+# sign-off of the ECO's database
+.PHONY: signoff-eco2
+signoff-eco2:
+	signoff run signoff/$(ECO2).toml -j $(THREADS) --record --out $(ECO2_SIGNOFF_RUN)

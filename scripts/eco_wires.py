@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Compare the signal wiring of two routed DEFs of one design, net by net.
+
+A net is unchanged, extended (every old wire, via and patch is still there,
+with new wiring beside it) or rerouted. The check fails when a net that the
+connection list does not name has changed, when a tapped net lost any of its
+old wiring, or when any change reaches a held layer.
+"""
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+
+def read_nets(path):
+    text = open(path).read()
+    start = text.index("\nNETS ")
+    end = text.index("END NETS", start)
+    nets = {}
+    for block in text[start:end].split(";"):
+        match = re.search(r"^\s*-\s+(\S+)", block, re.M)
+        if match:
+            nets[match.group(1).replace("\\", "")] = parse_routing(block)
+    return nets
+
+
+def parse_routing(block):
+    """Segments, vias and patches of a net's regular wiring."""
+    shapes = {"segments": [], "vias": [], "rects": []}
+    routed = re.search(r"\+\s*(ROUTED|FIXED|COVER)\s(.*)", block, re.S)
+    if not routed:
+        return shapes
+    body = re.split(r"\n\s*\+\s*(?!ROUTED|FIXED|COVER)", routed.group(2))[0]
+    for part in re.split(r"\bNEW\b", body):
+        tokens = part.replace("(", " ( ").replace(")", " ) ").split()
+        if not tokens:
+            continue
+        layer = tokens[0]
+        points = []
+        index = 1
+        last = None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                if len(points) and tokens[index - 1] == "RECT":
+                    pass
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                last = (x, y)
+                points.append(last)
+                index = close + 1
+            elif token == "RECT":
+                close = tokens.index(")", index)
+                box = tuple(int(value) for value in tokens[index + 2:close])
+                shapes["rects"].append((layer, last, box))
+                index = close + 1
+            elif token in ("TAPER", "VIRTUAL", "MASK"):
+                index += 2 if token in ("VIRTUAL", "MASK") else 1
+            elif token == "TAPERRULE" or token == "STYLE":
+                index += 2
+            else:
+                shapes["vias"].append((layer, token, last))
+                index += 1
+        for first, second in zip(points, points[1:]):
+            if first != second:
+                shapes["segments"].append((layer, first, second))
+    return shapes
+
+
+def intervals(segments):
+    """Segments by layer and line, as merged intervals."""
+    lines = defaultdict(list)
+    for layer, (x1, y1), (x2, y2) in segments:
+        if y1 == y2:
+            lines[(layer, "h", y1)].append((min(x1, x2), max(x1, x2)))
+        elif x1 == x2:
+            lines[(layer, "v", x1)].append((min(y1, y2), max(y1, y2)))
+        else:
+            lines[(layer, "d", (x1, y1, x2, y2))].append((0, 0))
+    merged = {}
+    for key, spans in lines.items():
+        spans.sort()
+        result = [list(spans[0])]
+        for low, high in spans[1:]:
+            if low <= result[-1][1]:
+                result[-1][1] = max(result[-1][1], high)
+            else:
+                result.append([low, high])
+        merged[key] = result
+    return merged
+
+
+def covered(old, new):
+    """Old wiring that the new wiring no longer holds, as a list."""
+    missing = []
+    new_lines = intervals(new["segments"])
+    for key, spans in intervals(old["segments"]).items():
+        for low, high in spans:
+            if not any(a <= low and high <= b for a, b in new_lines.get(key, [])):
+                missing.append(f"{key[0]} {key[1]} {key[2]} {low}..{high}")
+    new_vias = set(new["vias"])
+    missing += [f"via {via} at {point}" for layer, via, point in old["vias"] if (layer, via, point) not in new_vias]
+    new_rects = set(new["rects"])
+    missing += [f"patch {layer} at {point}" for layer, point, box in old["rects"] if (layer, point, box) not in new_rects]
+    return missing
+
+
+def layers_of(shapes, via_layers):
+    used = {layer for layer, _, _ in shapes["segments"]} | {layer for layer, _, _ in shapes["rects"]}
+    for _, via, _ in shapes["vias"]:
+        match = re.match(r"VIA(\d)(\d)", via)
+        if via in via_layers:
+            used |= set(via_layers[via])
+        elif match:
+            used |= {f"M{match.group(1)}", f"V{match.group(1)}", f"M{match.group(2)}"}
+        else:
+            raise SystemExit(f"eco_wires: no layers known for via {via}")
+    return used
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--start", required=True, help="routed DEF before the change")
+    parser.add_argument("--final", required=True, help="routed DEF after it")
+    parser.add_argument("--connections", required=True, help="connection list: lines 'tap NET', 'reroute NET', 'new NET'")
+    parser.add_argument("--held", nargs="*", default=[], help="layers that no change may reach (wires and cuts)")
+    parser.add_argument("--via-layers", default="", help="via name prefix map, as NAME=LOWER,CUT,UPPER;...")
+    parser.add_argument("--report", help="file for the per-net table")
+    args = parser.parse_args()
+
+    listed = {}
+    for line in open(args.connections):
+        words = line.split("#")[0].split()
+        if len(words) >= 2 and words[0] in ("tap", "reroute", "new"):
+            listed[words[1]] = words[0]
+    if not listed:
+        raise SystemExit("eco_wires: the connection list names no net")
+
+    via_layers = {}
+    for item in filter(None, args.via_layers.split(";")):
+        name, layers = item.split("=")
+        via_layers[name] = layers.split(",")
+
+    start = read_nets(args.start)
+    final = read_nets(args.final)
+    failures = []
+    rows = []
+    changed = 0
+    for name in sorted(set(start) | set(final)):
+        old = start.get(name, {"segments": [], "vias": [], "rects": []})
+        new = final.get(name, {"segments": [], "vias": [], "rects": []})
+        if old == new:
+            if listed.get(name) in ("tap", "reroute", "new"):
+                rows.append((name, listed[name], "unchanged", ""))
+            continue
+        changed += 1
+        missing = covered(old, new)
+        state = "extended" if not missing else "rerouted"
+        if name not in start:
+            state = "new"
+        touched = layers_of(old, via_layers) ^ layers_of(new, via_layers) if state != "extended" else set()
+        if state == "extended":
+            added = {"segments": [s for s in new["segments"] if s not in old["segments"]],
+                     "vias": [v for v in new["vias"] if v not in old["vias"]],
+                     "rects": [r for r in new["rects"] if r not in old["rects"]]}
+            touched = layers_of(added, via_layers)
+        elif state == "rerouted":
+            touched = layers_of(old, via_layers) | layers_of(new, via_layers)
+        else:
+            touched = layers_of(new, via_layers)
+        held = sorted(set(args.held) & touched)
+        rows.append((name, listed.get(name, "-"), state, " ".join(sorted(touched))))
+        if name not in listed:
+            failures.append(f"{name}: {state}, but not on the connection list")
+        if listed.get(name) == "tap" and missing:
+            failures.append(f"{name}: a tapped net lost {len(missing)} pieces of its wiring, first {missing[0]}")
+        if held:
+            failures.append(f"{name}: {state} on held layers {' '.join(held)}")
+
+    lines = [f"{'net':40} {'listed':8} {'wiring':10} layers changed"]
+    lines += [f"{name:40} {kind:8} {state:10} {layers}" for name, kind, state, layers in rows]
+    lines.append(f"{changed} nets with changed wiring, {len(listed)} on the connection list")
+    if args.report:
+        open(args.report, "w").write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        print(f"eco_wires: FAIL, {len(failures)} problems")
+        return 1
+    print("eco_wires: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
