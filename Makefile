@@ -3,8 +3,8 @@
 #   make test       model tests, both benches on RTL, CHANNELS regression
 #   make place      both levels through placement
 #   make signoff    every level from a clean checkout to GDS, the ECO of release 1.1,
-#                   the speed grade of release 1.2 and the spare base of release 1.3
-#                   included, then sign-off
+#                   the speed grade of release 1.2, the spare base of release 1.3 and
+#                   the metal-only ECO of release 1.4 included, then sign-off
 #   make views      hand-off views of the routed macro
 
 SHELL := /bin/bash
@@ -85,16 +85,19 @@ top-early-synth: tile-views $(BUILD)/synth/dgr_top/dgr_top.v
 # run. The grade's top takes its pins from release 1.0's abstract, so the
 # release's views are built first.
 SIGNOFF_STEPS := signoff-build tile-check tile-reports g1120-tile-check g1120-tile-reports spare-tile-check spare-tile-reports \
-	signoff-tile signoff-top signoff-eco1 signoff-g1120-tile signoff-g1120-top signoff-spare-tile signoff-spare-top \
+	signoff-tile signoff-top signoff-eco1 signoff-g1120-tile signoff-g1120-top signoff-spare-tile signoff-spare-top signoff-eco2 \
 	top-floorplan-check top-flat-timing top-insertion top-accfile top-check top-outline top-ir-columns views-check release-checksums \
 	eco1-floorplan-check eco1-flat-timing eco1-insertion eco1-ir-columns eco1-views-check \
 	g1120-floorplan-check g1120-flat-timing g1120-insertion g1120-accfile g1120-top-check g1120-top-outline g1120-ir-columns g1120-views-check \
 	spare-check-tile spare-check-top spare-check-fail spare-check-faults spare-floorplan-check spare-flat-timing spare-insertion spare-accfile \
 	spare-top-check spare-top-outline spare-ir-columns spare-block-slack spare-views-check \
 	signoff-scan-tile signoff-scan-top eco1-scan-shift g1120-scan-shift-tile g1120-scan-shift-top spare-scan-shift-tile spare-scan-shift-top \
-	xcheck eco1-xcheck g1120-xcheck spare-xcheck counter-read
+	eco2-terms-start eco2-terms eco2-wires mask-list mask-list-fail spare-check-eco2 spare-check-eco2-fail eco2-floorplan-check \
+	eco2-flat-timing eco2-insertion eco2-accfile eco2-top-check eco2-top-outline eco2-ir-columns eco2-block-slack eco2-views-check \
+	eco2-scan-shift eco2-bench-netlist signoff-eco2-xcheck-netlist \
+	xcheck eco1-xcheck g1120-xcheck spare-xcheck eco2-xcheck counter-read eco2-counter-read status-flag-edge
 
-# Releases 1.0, 1.1 and 1.2 rebuilt against their records: routed DEFs and
+# Releases 1.0 to 1.3 rebuilt against their records: routed DEFs and
 # every view but the GDS, which carries its write time and is judged again
 # by sign-off.
 .PHONY: release-checksums
@@ -103,6 +106,8 @@ release-checksums:
 	$(PYTHON) scripts/release_checksums.py --record runs/release_1_1.rst --root $(ECO1_BUILD)/views --exclude-suffix .gds
 	$(PYTHON) scripts/release_checksums.py --record runs/release_1_2.rst --root $(BUILD) --prefix dgr_
 	$(PYTHON) scripts/release_checksums.py --record runs/release_1_2.rst --root $(BUILD) --prefix views_g1120/ --exclude-suffix .gds
+	$(PYTHON) scripts/release_checksums.py --record runs/release_1_3.rst --root $(BUILD) --prefix dgr_
+	$(PYTHON) scripts/release_checksums.py --record runs/release_1_3.rst --root $(BUILD) --prefix views_spare/ --exclude-suffix .gds
 
 .PHONY: signoff signoff-build signoff-tile signoff-top signoff-scan-tile signoff-scan-top
 signoff:
@@ -114,7 +119,8 @@ signoff:
 signoff-build: clean
 	$(MAKE) --no-print-directory tile-final tile-views tile-routed-picture top-final top-routed-picture views eco1-final eco1-picture eco1-views \
 	  g1120-tile-final g1120-tile-routed-picture g1120-views g1120-top-routed-picture \
-	  spare-tile-final spare-tile-routed-picture spare-views spare-top-routed-picture
+	  spare-tile-final spare-tile-routed-picture spare-views spare-top-routed-picture \
+	  eco2-final eco2-picture eco2-views
 
 signoff-tile:
 	signoff run signoff/dgr_tile.toml -j $(THREADS) --record --out $(BUILD)/signoff/dgr_tile

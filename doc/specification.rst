@@ -1435,3 +1435,262 @@ The register block has room for a three-gate fix (150 ps) on 270 of its
 output link on 27 of 412 (``make spare-block-slack``). The figures come
 from the runs recorded in ``runs/dgr_tile_spare/closure.rst``,
 ``runs/dgr_top_spare/closure.rst`` and ``runs/release_1_3.rst``.
+
+Release 1.4: metal-only STATUS fields
+-------------------------------------
+
+Release 1.4 is the first change made to release 1.3's base in metal
+alone. It adds two fields to ``STATUS`` (interface specification, section
+Register port): bit 3, output stalled, and bits 31 to 28, the metal
+revision, which read 1. The change is made on release 1.3's routed top by
+rewiring spare cells of its groups. Every cell keeps its master and place,
+fill included, so the base layers stay as they are, and the tile is not
+touched. The level is ``dgr_top_eco2``, built in ``build/dgr_top_eco2``
+from a copy of ``build/dgr_top_spare``'s routed database, with the modules,
+instances, clocks, modes and port prefixes of release 1.0. Its sign-off
+configuration includes the grade's limits file unchanged and takes
+``dgr_tile_spare``'s views and GDS as its tile.
+
+RTL and synthesis
+~~~~~~~~~~~~~~~~~
+
+The patched copy is release 1.3's top sources (the release sources with
+release 1.1's patches) with ``eco/status_flag_rtl.patch`` on top. In
+``dgr_regs_core`` the flag ``output_stalled`` is a compute-domain register
+without reset of its own:
+
+.. code-block:: text
+
+   status_select  = start & reset_n & (request_address == 0x002)
+   output_stalled <= !reset_n ? 0
+                   : output_stall ? 1
+                   : status_select & !request_write ? 0 : output_stalled
+
+``output_stall`` is release 1.1's ``out_valid && !out_ready``. The
+``STATUS`` word takes ``output_stalled`` into bit 3 and the constant 1 into
+bits 31 to 28. ``status_select`` is the response's own condition for the
+``STATUS`` contents: the response register loads them on a refused
+``STATUS`` write too, and loads 0 on an access refused during a compute
+reset, so bits 3 and 28 follow the select, and only the clear needs the
+read. Synthesis of the patched copy with the grade's settings
+(``make eco2-synth``, sign-off's ``files.synth``) gives 10,926 cells, 26
+more than release 1.2's top. The flag comes out as one DFFHQNx1 behind an
+AO21 and an OA33, with the ``STATUS`` decode rebuilt from the address bits
+(AND3, AND4, AND5); bit 28 gains an AO21 term, bit 3 an AO332 term.
+
+Logic on the spares
+~~~~~~~~~~~~~~~~~~~
+
+The layout has no ``status_select`` net, but it has its two factors, so
+the select takes one gate: ``start_ready`` (``start & reset_n &
+!wterm_access``, net ``_07131_``) and the ``STATUS`` address decode
+(``_07111_``, address ``0x002``; ``0x002`` is not a ``WTERM`` address).
+The flag is held in a spare SDFHx1 of group 02 in the same polarity as the
+RTL's register, so its QN carries the flag inverted; the compute reset
+clears it through its data input, as it clears every other register of the
+domain. ``eco2_terms.py`` checks each term below on both netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Net
+     - Function
+     - Cell
+   * - ``eco2_status_select_n``
+     - ``!(start_ready & status_address)``
+     - ``spare_g03_nand2_1``
+   * - ``eco2_status_select``
+     - ``status_select``
+     - ``spare_g03_inv_1``
+   * - ``eco2_status_clear``
+     - ``status_select & !write``: NOR of the select's complement and ``write``
+     - ``spare_g03_nor2_2``
+   * - ``eco2_stalled_keep``
+     - ``flag & !clear``: NOR of QN and the clear
+     - ``spare_g02_nor2_1``
+   * - ``eco2_ready_n``
+     - ``!out_ready``
+     - ``spare_g01_inv_1``
+   * - ``eco2_stalled_hold_n``
+     - ``!(out_valid & !out_ready | keep)``
+     - ``spare_g01_aoi21_1``
+   * - ``eco2_stalled_next``
+     - ``reset_n & (stall | keep)``: NOR of the above and the reset
+     - ``spare_g02_nor2_2``, into ``spare_g02_ff_clk_1`` D
+   * - ``eco2_stalled``
+     - the flag, from QN
+     - ``spare_g02_inv_1``
+   * - ``eco2_status_data_3``
+     - ``old_3 | status_select & flag``
+     - ``spare_g02_ao22_1`` (B2 tied high), into ``response_data[3]`` D
+   * - ``eco2_status_data_28``
+     - ``old_28 | status_select``
+     - ``spare_g01_ao22_1`` (A2 and B2 tied high), into ``response_data[28]`` D
+
+Eleven gates and one flop of groups 01 to 03, all within 40 um of the
+register block: 2 INV, 1 NAND2, 3 NOR2, 1 AOI21, 2 AO22 and the ``clk``
+flop. The set term is built from ``out_valid`` and ``out_ready`` and not
+from ``OUTPUT_STALLS``'s enable, into which synthesis merged the
+saturation compare (design review, E-1). A read bit's old data net
+(``_07173_``, ``_07333_``) keeps its driver and moves from the register's D
+to the AO22, whose output drives D. At a ``STATUS`` access the old data of
+both bits is 0 (their ``STATUS`` contents), so the OR gives the new
+contents and leaves every other address as it was.
+
+Connection list
+~~~~~~~~~~~~~~~
+
+``flow/dgr_top_eco2/connections.txt`` lists the 32 pins that move, the
+nets by kind, the terms and the flag's flop. Layers are those of release
+1.3's routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Net
+     - Kind
+     - Layers in release 1.3, new pins
+   * - ``_07131_`` (``start_ready``)
+     - tap
+     - M1 to M5; ``spare_g03_nand2_1`` A
+   * - ``_07111_`` (address ``0x002``)
+     - tap
+     - M1 to M6 with V5; ``spare_g03_nand2_1`` B, tapped on M1 to M5
+   * - ``_07026_`` (``write``)
+     - tap
+     - M1 to M4; ``spare_g03_nor2_2`` B
+   * - ``net261`` (``out_ready`` behind its input buffer)
+     - tap
+     - M1 to M4; ``spare_g01_inv_1`` A
+   * - ``net434`` (``out_valid`` ahead of its output buffer)
+     - tap
+     - M1 to M5; ``spare_g01_aoi21_1`` A1
+   * - ``net4354`` (compute reset, active high)
+     - tap
+     - M1 to M5; ``spare_g02_nor2_2`` B
+   * - ``spare_g02_ff_clk_1_scan`` (the flag's QN)
+     - tap
+     - M1 to M3, which also feeds the next scan input; two NOR2 and INV inputs
+   * - ``_07173_``, ``_07333_``
+     - reroute
+     - M1 to M3; lose ``response_data[3]`` and ``[28]`` D, gain the AO22s' B1
+   * - ``spare_g01_lo``, ``spare_g01_hi``, ``spare_g02_lo``, ``spare_g02_hi``, ``spare_g03_lo``
+     - reroute
+     - M1 to M3; lose the used inputs, keep the rest of the group tied
+   * - ten ``eco2_*`` nets
+     - new
+     - routed on M2 to M5
+
+That is 24 nets: 7 tapped, 7 rerouted and 10 new. The used spares keep
+their names, places and masters. Group 02's flop stays on chain 8 in its
+place, its SI and SE as they were.
+
+Routing
+~~~~~~~
+
+The ECO stage (``flow/dgr_top_eco2/eco.tcl``, ``make eco2-route``) starts
+from a copy of release 1.3's ``6_final.odb``, moves the listed pins and runs
+the detailed router once, with no incremental global route: that session
+takes the whole wire of every net whose pins change, which on a tapped net
+would reroute its upper layers (design review, E-4). Every other net is
+held by dont_touch for the route, since the router otherwise moves a
+neighbour to make way, and the listed nets are kept to M2 to M5
+(``set_net_routing``). The router keeps a tapped net's wires and vias and
+adds only the branch to its new pins. ``make eco2-wires`` compares the
+start and final DEFs net by net and fails unless only the listed nets
+changed, every tapped net kept all its wires and vias, and no change
+reaches V5 or above. ``make mask-list`` compares the two GDS layer by
+layer and fails on any layer outside M1 to M5 and V1 to V4.
+
+Timing
+~~~~~~
+
+The flow's timer on release 1.3's routed top and on the ECO's, one corner a
+session with the extracted wires (``make eco2-paths``, ``make
+eco2-block-slack``), worst setup and hold in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Through or into
+     - Slow, 1.3
+     - Slow, 1.4
+     - Fast, 1.3
+     - Fast, 1.4
+   * - ``net261`` (``out_ready``), setup
+     - +87.9
+     - +86.2
+     - +207.8
+     - +206.7
+   * - ``net261``, hold
+     - +39.1
+     - +33.7
+     - +23.5
+     - +17.1
+   * - ``net434`` (``out_valid``), setup
+     - +138.5
+     - +125.4
+     - +272.0
+     - +266.3
+   * - ``_07131_``, ``_07111_``, ``_07026_``, ``net4354``, setup
+     - +262.8 or more
+     - +251.3 or more
+     - +580.7 or more
+     - +575.7 or more
+   * - flag's flop D, setup and hold
+     -
+     - +293.2, +33.7
+     -
+     - +610.9, +17.1
+   * - ``response_data[3]`` D, setup and hold
+     - +227.3, +108.0
+     - +169.0, +131.3
+     - +575.0, +44.3
+     - +548.7, +53.7
+   * - ``response_data[28]`` D, setup and hold
+     - +367.5, +127.5
+     - +294.4, +192.6
+     - +636.8, +54.0
+     - +602.2, +87.1
+
+The ``out_ready`` paths, which set the output link's slack, lose 1.7 ps
+of setup to the inverter's load; the top's worst setup stays the
+``in_valid`` path of release 1.3 (+77.3 ps in the flow, both before and
+after). The flag's hold at the fast corner (+17.1 ps, from ``out_ready``)
+needs none of the group's hold buffers. These are the flow's figures;
+sign-off's are in the level's record.
+
+How the checks see the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Equivalence compares the ECO's netlist with the patched copy's synthesis
+  (``files.synth``); the ``rtl`` check compares it with the patched
+  sources. The flag's spare flop takes the place of the RTL's
+  ``output_stalled`` in the same polarity; ``scan_en`` is held at 0.
+- LVS sees the used spares connected and the other spares as before.
+- The constrained check sees one more register with a timed data input;
+  ``crossings`` sees the clear's qualified inputs from the register port,
+  as the response register's.
+- Scan shift runs through every chain of the ECO's netlist; group 02's flop
+  stays on chain 8 in its place.
+- The spare check runs with the connection list (``make
+  spare-check-eco2``): the used spares must carry exactly the listed
+  connections and every other spare must still pass as free. It fails
+  without the list and with a listed connection missing (``make
+  spare-check-eco2-fail``).
+- The four-state reset check covers the flag on the patched copy
+  (``make eco2-xcheck``) and on the ECO's netlist with the spare flop as
+  the flag (``make signoff-eco2-xcheck-netlist``). The patched bench runs
+  on the RTL in sign-off and its ``status_flag`` and ``registers`` runs on
+  the ECO's netlist (``make eco2-bench-netlist``); ``make
+  status-flag-edge`` checks the flag's set and clear edges on the register
+  block at six ``cfg_clk`` phases and both periods.
+- The model gets the same rules by patch (``eco/status_flag_model.patch``,
+  ``make model-test-eco2``). The model is transaction-level and has no
+  clock: it takes link words, register accesses, resets and the output
+  link's handshake at each rising ``clk`` edge as one ordered stream, and
+  a register read stands between edges 2 and 3. Its tests check the
+  model's rules for both fields in that order, not a trace of the RTL.

@@ -93,3 +93,30 @@ eco2-views-compare:
 .PHONY: signoff-eco2
 signoff-eco2:
 	signoff run signoff/$(ECO2).toml -j $(THREADS) --record --out $(ECO2_SIGNOFF_RUN)
+
+# the strip around the used spares, with them marked
+ECO2_PICTURE_AREA ?= 128 0 183 100
+.PHONY: eco2-picture
+eco2-picture: eco2-final
+	awk '$$1 == "connect" && $$2 ~ /^spare_/ { print $$2 }' $(ECO2_CONNECTIONS) | sort -u > $(ECO2_REPORTS)/eco2_cells.txt
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO2_RESULTS)/6_final.def --lef $(subst $(TILE_VIEWS),$(STILE_VIEWS),$(ECO1_PICTURE_LEFS)) \
+	  --cells $(ECO2_REPORTS)/eco2_cells.txt --area $(ECO2_PICTURE_AREA) --png $(ECO2_BUILD)/$(ECO2)_strip.png
+
+# the four-state reset check on the ECO's netlist, with the used spare flop as the flag
+.PHONY: signoff-eco2-xcheck-netlist
+signoff-eco2-xcheck-netlist:
+	$(MAKE) --no-print-directory eco2-xcheck-netlist ECO2_XCHECK_NETLIST=$(ECO2_RESULTS)/6_final.v \
+	  ECO2_XCHECK_FLAG="$$(awk '$$1 == "flag" { print $$2 }' $(ECO2_CONNECTIONS))"
+
+# the change's paths at each corner, on release 1.3's top and on the ECO's
+.PHONY: eco2-paths
+eco2-paths:
+	for corner in slow fast; do \
+	  $(dgr_top_spare_ORFS) run REPORT_STAGE=6_final RUN_SCRIPT=$(ROOT)/flow/$(ECO2)/paths.tcl RUN_LOG_NAME_STEM=eco2_paths_$$corner \
+	    CORNERS=$$corner REPORT_SDC=$(ROOT)/constraints/g1120/$(TOP)_func.sdc ECO_CONNECTIONS=$(ROOT)/$(ECO2_CONNECTIONS) \
+	    REPORT_FILE=$(ECO2_REPORTS)/paths_start_$$corner.txt || exit 1; \
+	  $(ECO2_ORFS) run REPORT_STAGE=6_final RUN_SCRIPT=$(ROOT)/flow/$(ECO2)/paths.tcl RUN_LOG_NAME_STEM=eco2_paths_$$corner \
+	    CORNERS=$$corner REPORT_SDC=$(ROOT)/constraints/g1120/$(TOP)_func.sdc ECO_CONNECTIONS=$(ROOT)/$(ECO2_CONNECTIONS) \
+	    REPORT_FILE=$(ECO2_REPORTS)/paths_final_$$corner.txt || exit 1; \
+	  paste $(ECO2_REPORTS)/paths_start_$$corner.txt $(ECO2_REPORTS)/paths_final_$$corner.txt; \
+	done

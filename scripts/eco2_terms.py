@@ -58,12 +58,14 @@ def terms(netlist, flag_register):
         "out_valid_n": ~out_valid & mask,
         "out_ready": out_ready,
         "stall": stall,
+        "out_ready_n": ~out_ready & mask,
     }
     if flag_register:
         flag = register(flag_register)
         named["flag"] = flag
         named["flag_n"] = ~flag & mask
         named["keep"] = flag & ~clear & mask
+        named["hold_n"] = ~(stall | named["keep"]) & mask
         named["flag_next"] = reset_n & (stall | (flag & ~clear)) & mask
         named["flag_next_n"] = ~named["flag_next"] & mask
         named["read_flag"] = select & flag & mask

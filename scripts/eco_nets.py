@@ -160,7 +160,8 @@ class Netlist:
                 else:
                     for pin, expression in self.cells[cell]["outputs"].items():
                         if pin in pins:
-                            value[pins[pin]] = eval(compiled[expression], {}, {"v": inputs}) & self.mask
+                            result = eval(compiled[expression], {}, {"v": inputs})
+                            value[pins[pin]] = self.mask if expression.strip() == "1" else result & self.mask
                     continue
                 waiting.append(name)
             if len(waiting) == len(remaining):

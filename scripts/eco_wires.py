@@ -92,31 +92,38 @@ def intervals(segments):
     return merged
 
 
-def covered(old, new):
-    """Old wiring that the new wiring no longer holds, as a list."""
+def via_layers_of(via, via_layers):
+    match = re.match(r"VIA(\d)(\d)", via)
+    if via in via_layers:
+        return set(via_layers[via])
+    if match:
+        return {f"M{match.group(1)}", f"V{match.group(1)}", f"M{match.group(2)}"}
+    raise SystemExit(f"eco_wires: no layers known for via {via}")
+
+
+def difference(old, new, via_layers):
+    """Wiring of old that new no longer holds: wires, vias and patches, each
+    as (kind, layers, text). A wire counts as held where a wire of new on
+    the same layer and line covers it."""
     missing = []
     new_lines = intervals(new["segments"])
     for key, spans in intervals(old["segments"]).items():
         for low, high in spans:
             if not any(a <= low and high <= b for a, b in new_lines.get(key, [])):
-                missing.append(f"{key[0]} {key[1]} {key[2]} {low}..{high}")
+                missing.append(("wire", {key[0]}, f"{key[0]} {key[1]} {key[2]} {low}..{high}"))
     new_vias = set(new["vias"])
-    missing += [f"via {via} at {point}" for layer, via, point in old["vias"] if (layer, via, point) not in new_vias]
+    missing += [("via", via_layers_of(via, via_layers), f"{via} at {point}")
+                for layer, via, point in old["vias"] if (layer, via, point) not in new_vias]
     new_rects = set(new["rects"])
-    missing += [f"patch {layer} at {point}" for layer, point, box in old["rects"] if (layer, point, box) not in new_rects]
+    missing += [("patch", {layer}, f"patch {layer} at {point}")
+                for layer, point, box in old["rects"] if (layer, point, box) not in new_rects]
     return missing
 
 
 def layers_of(shapes, via_layers):
     used = {layer for layer, _, _ in shapes["segments"]} | {layer for layer, _, _ in shapes["rects"]}
     for _, via, _ in shapes["vias"]:
-        match = re.match(r"VIA(\d)(\d)", via)
-        if via in via_layers:
-            used |= set(via_layers[via])
-        elif match:
-            used |= {f"M{match.group(1)}", f"V{match.group(1)}", f"M{match.group(2)}"}
-        else:
-            raise SystemExit(f"eco_wires: no layers known for via {via}")
+        used |= via_layers_of(via, via_layers)
     return used
 
 
@@ -156,31 +163,29 @@ def main():
                 rows.append((name, listed[name], "unchanged", ""))
             continue
         changed += 1
-        missing = covered(old, new)
-        state = "extended" if not missing else "rerouted"
+        missing = difference(old, new, via_layers)
+        added = difference(new, old, via_layers)
+        touched = set().union(*(layers for _, layers, _ in missing + added)) if missing or added else set()
+        lost = [text for kind, _, text in missing if kind != "patch"]
+        patches = [text for kind, _, text in missing if kind == "patch"]
         if name not in start:
             state = "new"
-        touched = layers_of(old, via_layers) ^ layers_of(new, via_layers) if state != "extended" else set()
-        if state == "extended":
-            added = {"segments": [s for s in new["segments"] if s not in old["segments"]],
-                     "vias": [v for v in new["vias"] if v not in old["vias"]],
-                     "rects": [r for r in new["rects"] if r not in old["rects"]]}
-            touched = layers_of(added, via_layers)
-        elif state == "rerouted":
-            touched = layers_of(old, via_layers) | layers_of(new, via_layers)
+        elif not lost:
+            state = "extended"
         else:
-            touched = layers_of(new, via_layers)
+            state = "rerouted"
+        note = f", {len(patches)} patches re-made" if state == "extended" and patches else ""
         held = sorted(set(args.held) & touched)
-        rows.append((name, listed.get(name, "-"), state, " ".join(sorted(touched))))
+        rows.append((name, listed.get(name, "-"), state + note, " ".join(sorted(touched))))
         if name not in listed:
             failures.append(f"{name}: {state}, but not on the connection list")
-        if listed.get(name) == "tap" and missing:
-            failures.append(f"{name}: a tapped net lost {len(missing)} pieces of its wiring, first {missing[0]}")
+        if listed.get(name) == "tap" and lost:
+            failures.append(f"{name}: a tapped net lost {len(lost)} pieces of its wiring, first {lost[0]}")
         if held:
             failures.append(f"{name}: {state} on held layers {' '.join(held)}")
 
-    lines = [f"{'net':40} {'listed':8} {'wiring':10} layers changed"]
-    lines += [f"{name:40} {kind:8} {state:10} {layers}" for name, kind, state, layers in rows]
+    lines = [f"{'net':28} {'listed':8} {'wiring':30} layers changed"]
+    lines += [f"{name:28} {kind:8} {state:30} {layers}" for name, kind, state, layers in rows]
     lines.append(f"{changed} nets with changed wiring, {len(listed)} on the connection list")
     if args.report:
         open(args.report, "w").write("\n".join(lines) + "\n")

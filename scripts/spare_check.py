@@ -235,6 +235,58 @@ def read_plan(path):
     return plan
 
 
+# connection list of a metal-only change
+
+class Connections:
+    def __init__(self):
+        self.kinds = {}
+        self.lines = []
+        self.nets = {}
+        self.listed = {}
+        self.used = set()
+
+
+def read_connections(path):
+    if not os.path.isfile(path):
+        raise Unreadable(f"no connection list {path}")
+    connections = Connections()
+    seen = set()
+    with open(path, encoding="utf-8") as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            if words[0] in ("new", "tap", "reroute") and len(words) == 2:
+                if words[1] in connections.kinds:
+                    raise Unreadable(f"{where}: net {words[1]} listed twice")
+                connections.kinds[words[1]] = words[0]
+            elif words[0] == "connect" and len(words) == 4:
+                if (words[1], words[2]) in seen:
+                    raise Unreadable(f"{where}: pin {words[1]} {words[2]} listed twice")
+                seen.add((words[1], words[2]))
+                connections.lines.append((words[1], words[2], words[3]))
+            elif words[0] in ("term", "or_term", "flag"):
+                continue
+            else:
+                raise Unreadable(f"{where}: cannot read '{line.strip()}'")
+    if not connections.lines:
+        raise Unreadable(f"{path}: no connect lines")
+    return connections
+
+
+def resolve_connections(connections, layout):
+    """Listed pins and nets under their layout names; names the layout lacks stay as listed."""
+    components = {unescape(name): name for name in layout.components}
+    nets = {unescape(name): name for name in layout.nets}
+    connections.nets = {nets.get(net, net): kind for net, kind in connections.kinds.items()}
+    for instance, pin, net in connections.lines:
+        name = components.get(instance, instance)
+        connections.listed[(name, pin)] = nets.get(net, net)
+        if instance.startswith("spare_"):
+            connections.used.add(name)
+
+
 def expected_cells(plan, domains):
     cells = {}
     for kind, lines in plan.kinds.items():
@@ -286,6 +338,18 @@ class Netlist:
                 found = (instance, pin)
                 break
         self.driver_cache[net] = found
+        return found
+
+    def drivers(self, net):
+        found = []
+        for instance, pin in self.layout.nets.get(net, []):
+            if instance == "PIN":
+                if self.layout.ports.get(pin, "INPUT") == "INPUT":
+                    found.append((instance, pin))
+            else:
+                macro = self.macro(instance)
+                if macro is not None and pin in macro.outputs:
+                    found.append((instance, pin))
         return found
 
     def loads(self, net):
@@ -425,7 +489,7 @@ def cell_centre(layout, macros, name):
     return x / layout.units + width / 2, y / layout.units + height / 2
 
 
-def check_groups(report, layout, plan, spares, stray):
+def check_groups(report, layout, plan, spares, stray, used=None):
     failures = [f"{name}: not a planned spare name" for name in stray]
     found = defaultdict(lambda: defaultdict(list))
     for name, (group, kind, index) in spares.items():
@@ -449,12 +513,15 @@ def check_groups(report, layout, plan, spares, stray):
                 failures.append(f"group {group:02d} {kind}: indices {indices}")
             cells += len(have)
     summary = f"{len(set(found) & set(plan.groups))} of {len(plan.groups)} groups, {cells} cells"
+    if used:
+        summary += f", {len(used.used & set(spares))} of them used"
     report.item(1, "groups present", failures, summary)
 
 
-def check_ties(report, netlist, spares):
+def check_ties(report, netlist, spares, used=None):
     failures = []
-    tied = 0
+    tied = rewired = 0
+    listed = used.listed if used else {}
     groups = sorted({group for group, _, _ in spares.values()})
     for name, (group, kind, _) in sorted(spares.items()):
         macro = netlist.macro(name)
@@ -465,7 +532,13 @@ def check_ties(report, netlist, spares):
         pins = ["D"] if netlist.is_scan_flop(name) else macro.inputs
         for pin in pins:
             net = netlist.net_of(name, pin)
-            if net is None or unescape(net) not in own:
+            if (name, pin) in listed:
+                if net != listed[(name, pin)]:
+                    failures.append(f"{unescape(name)} {pin}: on {unescape(net) if net else 'no net'}, "
+                                    f"listed on {unescape(listed[(name, pin)])}")
+                else:
+                    rewired += 1
+            elif net is None or unescape(net) not in own:
                 failures.append(f"{unescape(name)} {pin}: on {unescape(net) if net else 'no net'}")
             else:
                 tied += 1
@@ -485,29 +558,50 @@ def check_ties(report, netlist, spares):
             if len(loads) > TIE_LOAD_LIMIT:
                 failures.append(f"net {net}: {len(loads)} loads, more than {TIE_LOAD_LIMIT}")
             for instance, pin in loads:
-                if spares.get(instance, (None,))[0] != group:
+                if spares.get(instance, (None,))[0] != group and listed.get((instance, pin)) != net:
                     failures.append(f"net {net}: holds {unescape(instance)} {pin}, not of group {group:02d}")
     if not spares:
         failures.append("no spare cells")
-    report.item(2, "ties", failures, f"{tied} tied inputs on {nets} tie nets")
+    summary = f"{tied} tied inputs on {nets} tie nets"
+    if used:
+        summary += f", {rewired} listed inputs of used spares on their listed nets"
+    report.item(2, "ties", failures, summary)
 
 
-def check_outputs(report, netlist, spares):
+def check_outputs(report, netlist, spares, used=None):
     failures = []
-    gates = 0
+    gates = used_gates = driving = 0
+    listed = used.listed if used else {}
     for name in sorted(spares):
         macro = netlist.macro(name)
         base = netlist.base(name)
         if macro is None or base.startswith("TIE") or netlist.is_scan_flop(name):
             continue
         gates += 1
+        if used and name in used.used:
+            used_gates += 1
         for pin in macro.outputs:
             net = netlist.net_of(name, pin)
-            if net is not None and len(netlist.layout.nets[net]) > 1:
+            if (name, pin) in listed:
+                others = [driver for driver in netlist.drivers(net) if driver != (name, pin)] if net else []
+                if net != listed[(name, pin)]:
+                    failures.append(f"{unescape(name)} {pin}: on {unescape(net) if net else 'no net'}, "
+                                    f"listed on {unescape(listed[(name, pin)])}")
+                elif others:
+                    failures.append(f"{unescape(name)} {pin}: {unescape(net)} also driven by "
+                                    + ", ".join(f"{unescape(cell)} {out}" for cell, out in others))
+                elif len(netlist.layout.nets[net]) < 2:
+                    failures.append(f"{unescape(name)} {pin}: {unescape(net)} has no load")
+                else:
+                    driving += 1
+            elif net is not None and len(netlist.layout.nets[net]) > 1:
                 failures.append(f"{unescape(name)} {pin}: drives {len(netlist.layout.nets[net]) - 1} pins on {unescape(net)}")
     if not spares:
         failures.append("no spare cells")
-    report.item(3, "gate outputs open", failures, f"{gates} gates")
+    summary = f"{gates} gates"
+    if used:
+        summary += f", {used_gates} used, {driving} listed outputs driving their nets"
+    report.item(3, "gate outputs open", failures, summary)
 
 
 def scan_enables(netlist):
@@ -522,7 +616,7 @@ def scan_enables(netlist):
     return nets, {source for source in sources if source[0] and source[0][0] == "PIN"}
 
 
-def check_flops(report, netlist, flops, scan_enable):
+def check_flops(report, netlist, flops, scan_enable, used=None):
     failures = []
     se_nets, se_sources = scan_enable
     for name in flops:
@@ -540,6 +634,8 @@ def check_flops(report, netlist, flops, scan_enable):
                 failures.append(f"{plain} QN: unconnected")
                 break
             loads = netlist.loads(net)
+            if used and name in used.used:
+                loads = [load for load in loads if used.listed.get(load) != net]
             if len(loads) != 1:
                 failures.append(f"{plain} QN: {len(loads)} loads on {unescape(net)}")
                 break
@@ -790,6 +886,59 @@ def check_status(report, layout, spares):
     report.item(9, "placement status", failures, ", ".join(f"{n} {s}" for s, n in sorted(statuses.items())) or "none")
 
 
+def check_connections(report, netlist, spares, used):
+    layout = netlist.layout
+    failures = []
+    found = 0
+    for (instance, pin), net in used.listed.items():
+        macro = netlist.macro(instance)
+        if instance not in layout.components:
+            failures.append(f"{unescape(instance)}: not in the layout")
+        elif macro is not None and pin not in macro.pins:
+            failures.append(f"{unescape(instance)} {pin}: no such pin on {macro.name}")
+        elif net not in layout.nets:
+            failures.append(f"{unescape(instance)} {pin}: listed net {unescape(net)} not in the layout")
+        elif netlist.net_of(instance, pin) != net:
+            current = netlist.net_of(instance, pin)
+            failures.append(f"{unescape(instance)} {pin}: on {unescape(current) if current else 'no net'}, "
+                            f"listed on {unescape(net)}")
+        else:
+            found += 1
+        if used.nets.get(net) not in ("new", "tap", "reroute"):
+            failures.append(f"{unescape(instance)} {pin}: its net {unescape(net)} is not on the list as new, tap or reroute")
+
+    gaining = set(used.listed.values())
+    for net, kind in sorted(used.nets.items()):
+        if net not in layout.nets:
+            failures.append(f"{kind} net {unescape(net)}: not in the layout")
+            continue
+        if kind == "tap" and net not in gaining:
+            failures.append(f"tap net {unescape(net)}: no listed pin joins it")
+        if kind != "new":
+            continue
+        # the change made this net, so every pin on it must be listed
+        for connection in layout.nets[net]:
+            if used.listed.get(connection) != net:
+                failures.append(f"new net {unescape(net)}: holds {unescape(connection[0])} {connection[1]}, not listed")
+        drivers = netlist.drivers(net)
+        if len(drivers) != 1:
+            failures.append(f"new net {unescape(net)}: {len(drivers)} drivers")
+
+    used_spares = sorted(used.used & set(spares))
+    flops = sum(1 for name in used_spares if netlist.is_scan_flop(name))
+    by_group = defaultdict(list)
+    for name in used_spares:
+        group, kind, index = spares[name]
+        by_group[group].append(f"{kind}_{index}")
+    details = [f"group {group:02d}: {' '.join(names)}" for group, names in sorted(by_group.items())]
+    kinds = Counter(used.nets.values())
+    gates = len(used_spares) - flops
+    summary = (f"{found} of {len(used.listed)} listed pins on their nets, {len(used_spares)} used spares "
+               f"({gates} gate{'s' * (gates != 1)}, {flops} flop{'s' * (flops != 1)}), {kinds['new']} new, "
+               f"{kinds['tap']} tapped and {kinds['reroute']} rerouted nets")
+    report.item(10, "used spares", failures, summary, details)
+
+
 def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     default_lefs = [os.path.join(platform, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")]
@@ -801,6 +950,8 @@ def main():
     parser.add_argument("--items", help="item numbers to run, separated by commas")
     parser.add_argument("--spread", type=float, default=8.0,
                         help="largest distance in um from a spare cell to its group's centre")
+    parser.add_argument("--used", metavar="CONNECTIONS",
+                        help="connection list of a metal-only change, whose spares are checked as used")
     args = parser.parse_args()
 
     report = Report()
@@ -809,11 +960,14 @@ def main():
         macros, sites = read_lefs(args.lef)
         layout = read_def(args.def_path)
         chains = parse_chains(args.chains, layout)
+        used = read_connections(args.used) if args.used else None
+        if used:
+            resolve_connections(used, layout)
     except (Unreadable, OSError, ValueError, IndexError) as error:
         print(f"FAIL spare check cannot run: {error}")
         print("spare check: FAIL")
         return 2
-    selected = {int(item) for item in args.items.split(",")} if args.items else set(range(1, 10))
+    selected = {int(item) for item in args.items.split(",")} if args.items else set(range(1, 11 if used else 10))
 
     netlist = Netlist(layout, macros)
     spares, stray = spare_instances(layout, plan)
@@ -827,13 +981,13 @@ def main():
           f"{len(spares)} spare cells")
 
     if 1 in selected:
-        check_groups(report, layout, plan, spares, stray)
+        check_groups(report, layout, plan, spares, stray, used)
     if 2 in selected:
-        check_ties(report, netlist, spares)
+        check_ties(report, netlist, spares, used)
     if 3 in selected:
-        check_outputs(report, netlist, spares)
+        check_outputs(report, netlist, spares, used)
     if 4 in selected:
-        check_flops(report, netlist, flops, scan_enables(netlist))
+        check_flops(report, netlist, flops, scan_enables(netlist), used)
     if 5 in selected:
         check_clocks(report, netlist, flops, domain_of)
     if 6 in selected:
@@ -844,6 +998,8 @@ def main():
         check_reach(report, layout, macros, plan, spares, centres, netlist)
     if 9 in selected:
         check_status(report, layout, spares)
+    if 10 in selected and used:
+        check_connections(report, netlist, spares, used)
 
     failed = [str(number) for number, passed in report.results if not passed]
     if failed or not report.results:

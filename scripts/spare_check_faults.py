@@ -161,10 +161,11 @@ class Edit:
 # design queries
 
 class Design:
-    def __init__(self, layout, macros, plan):
+    def __init__(self, layout, macros, plan, used=None):
         self.layout = layout
         self.macros = macros
         self.plan = plan
+        self.used = used
         self.netlist = spare_check.Netlist(layout, macros)
         self.spares, _ = spare_check.spare_instances(layout, plan)
         self.centres = spare_check.group_centres(layout, macros, self.spares)
@@ -175,12 +176,19 @@ class Design:
     def members(self, group):
         return sorted(name for name, (number, _, _) in self.spares.items() if number == group)
 
+    def free(self, name):
+        return not self.used or name not in self.used.used
+
+    # the faults of the free spares leave the used ones alone
     def gates(self, group):
-        return [name for name in self.members(group)
-                if not self.netlist.base(name).startswith("TIE") and not self.netlist.is_scan_flop(name)]
+        return [name for name in self.members(group) if self.free(name)
+                and not self.netlist.base(name).startswith("TIE") and not self.netlist.is_scan_flop(name)]
 
     def flops(self, group):
-        return [name for name in self.members(group) if self.netlist.is_scan_flop(name)]
+        return [name for name in self.members(group) if self.free(name) and self.netlist.is_scan_flop(name)]
+
+    def used_flops(self):
+        return sorted(name for name in self.spares if not self.free(name) and self.netlist.is_scan_flop(name))
 
     def group(self, turn, need_flop=False):
         for offset in range(len(self.groups)):
@@ -381,6 +389,46 @@ def fault_reach_flop_removed(edit, design):
     return f"{flop} ({domain}) removed from group {group:02d} near {prefix}"
 
 
+def fault_connection_missing(edit, design):
+    """A listed pin of a used spare left off its net."""
+    listed = sorted((instance, pin, net) for (instance, pin), net in design.used.listed.items()
+                    if instance in design.spares and design.netlist.net_of(instance, pin) == net)
+    if not listed:
+        raise Unplantable("no listed pin of a used spare on its net")
+    instance, pin, net = listed[0]
+    edit.remove_pin(net, instance, pin)
+    return f"{spare_check.unescape(instance)} {pin} taken off listed net {spare_check.unescape(net)}"
+
+
+def fault_used_off_chain(edit, design):
+    flops = design.used_flops()
+    if not flops:
+        raise Unplantable("no used spare flop")
+    flop = flops[0]
+    si_net = design.netlist.net_of(flop, "SI")
+    qn_net = design.netlist.net_of(flop, "QN")
+    if si_net is None or qn_net is None:
+        raise Unplantable(f"{flop} has no scan input or output net")
+    # the listed loads stay on the output, so that only the chain breaks
+    for instance, pin in design.layout.nets[qn_net]:
+        if (instance, pin) != (flop, "QN") and design.used.listed.get((instance, pin)) != qn_net:
+            edit.move_pin(instance, pin, qn_net, si_net)
+    edit.remove_pin(si_net, flop, "SI")
+    edit.add_net(f"{flop}_si_open", [(flop, "SI")])
+    return f"used {flop} taken off its chain at {spare_check.unescape(si_net)}"
+
+
+def fault_new_net_load(edit, design):
+    new = sorted(net for net, kind in design.used.nets.items() if kind == "new" and net in design.layout.nets)
+    if not new:
+        raise Unplantable("no new net in the layout")
+    anchor = next((instance for instance, _ in design.layout.nets[new[0]] if instance in design.spares), None)
+    point = design.centre(anchor) if anchor else design.centres[design.groups[0]]
+    net, (instance, pin) = design.logic_net(point, avoid=set(new))
+    edit.move_pin(instance, pin, net, new[0])
+    return f"{spare_check.unescape(instance)} {pin} moved onto new net {spare_check.unescape(new[0])}, not listed"
+
+
 def fault_unplaced(edit, design, turn):
     group = design.group(turn)
     cell = design.gates(group)[-1]
@@ -403,6 +451,12 @@ def faults(design, source):
     if design.plan.reach:
         table.append((8, "reach_flop_removed", lambda edit: fault_reach_flop_removed(edit, design)))
     table.append((9, "unplaced", lambda edit: fault_unplaced(edit, design, 8)))
+    if design.used:
+        table += [
+            (10, "connection_missing", lambda edit: fault_connection_missing(edit, design)),
+            (10, "new_net_load", lambda edit: fault_new_net_load(edit, design)),
+            (6, "used_off_chain", lambda edit: fault_used_off_chain(edit, design)),
+        ]
     return table
 
 
@@ -449,11 +503,16 @@ def main():
     parser.add_argument("--check", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "spare_check.py"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--keep", action="store_true", help="keep the copies of caught faults as well")
+    parser.add_argument("--used", metavar="CONNECTIONS",
+                        help="connection list of a metal-only change on the layout: its spares are checked as used")
     args = parser.parse_args()
 
     command = [sys.executable, args.check, "--plan", args.plan, "--lef", *args.lef]
     if args.chains:
         command += ["--chains", args.chains]
+    unlisted = list(command)
+    if args.used:
+        command += ["--used", args.used]
     try:
         if not os.path.isfile(args.check):
             raise Unplantable(f"no check {args.check}")
@@ -467,11 +526,24 @@ def main():
             return 2
         print(f"PASS unmodified {args.def_path}")
 
+        # the used spares, no longer listed, must read as free spares that are wired
+        if args.used:
+            returncode, failed, verdict = run_check(unlisted, args.def_path, os.path.join(args.out, "unlisted.log"))
+            if returncode != 1 or verdict is None or verdict[0] != "FAIL":
+                print(f"FAIL unlisted {args.def_path}: check without the connection list exit {returncode}, "
+                      f"failed items {sorted(failed) or 'none'} (see {args.out}/unlisted.log)")
+                return 1
+            print(f"PASS unlisted: without the connection list the check fails items {', '.join(map(str, sorted(failed)))}")
+
         plan = spare_check.read_plan(args.plan)
         macros, _ = spare_check.read_lefs(args.lef)
         layout = spare_check.read_def(args.def_path)
         source = Source(args.def_path)
-        design = Design(layout, macros, plan)
+        used = None
+        if args.used:
+            used = spare_check.read_connections(args.used)
+            spare_check.resolve_connections(used, layout)
+        design = Design(layout, macros, plan, used)
 
         planted = []
         for item, name, plant in faults(design, source):

@@ -31,6 +31,7 @@ proc find_iterm {inst_name pin_name} {
 # connection list
 set connections {}
 set tapped {}
+set rerouted {}
 set new_nets {}
 set list_file [open $::env(ECO_CONNECTIONS)]
 foreach line [split [read $list_file] "\n"] {
@@ -39,7 +40,8 @@ foreach line [split [read $list_file] "\n"] {
   set words [regexp -all -inline {\S+} $line]
   switch [lindex $words 0] {
     tap { lappend tapped [lindex $words 1] }
-    reroute {}
+    reroute { lappend rerouted [lindex $words 1] }
+    term - flag - or_term {}
     new { lappend new_nets [lindex $words 1] }
     connect { lappend connections [lrange $words 1 end] }
     default { error "eco2: unknown line in the connection list: $line" }
@@ -52,11 +54,15 @@ note "connection list: [llength $connections] pins, [llength $tapped] tapped net
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set_propagated_clock [all_clocks]
 note [format "start: worst setup %.1f ps, worst hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+# a net that only scan paths cross has no timed path in this mode
+proc worst_through {net kind} {
+  set paths [find_timing_paths -through $net -path_delay $kind]
+  if {[llength $paths] == 0} { return "untimed" }
+  format "%.1f" [get_property [lindex $paths 0] slack]
+}
 proc through_slack {name} {
   set net [get_nets [layout_name $name]]
-  set setup [get_property [lindex [find_timing_paths -through $net -path_delay max] 0] slack]
-  set hold [get_property [lindex [find_timing_paths -through $net -path_delay min] 0] slack]
-  format "%.1f %.1f" $setup $hold
+  return "[worst_through $net max] [worst_through $net min]"
 }
 set before {}
 foreach name $tapped {
@@ -94,11 +100,24 @@ foreach inst [dict values $used] {
 }
 note "rewired: [dict size $used] cells, [dict size $edited_nets] nets"
 
-# Only the listed nets are routed. Every other wire is sound and stays, and
-# a tapped net keeps its wire, with only the new branch added: no
-# incremental global route is opened, since that would take the whole wire
-# of each net whose pins change.
+# Only the listed nets are routed, on M2 to M5. Every other net is held
+# by dont_touch, since the router otherwise moves neighbours to make way.
+# No incremental global route is opened: it would take the whole wire of
+# each net whose pins change, where a tapped net must keep its wire and
+# gain only the new branch.
+set listed {}
+foreach name [concat $new_nets $tapped $rerouted] { dict set listed [layout_name $name] 1 }
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $listed [$net getName]] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+note "held: [llength $held] nets"
+source $::env(FASTROUTE_TCL)
+set_net_routing -layers M2-M5 [get_nets [dict keys $listed]]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco2_route_drc.rpt -droute_end_iter 64 -verbose 1
+foreach net $held { $net setDoNotTouch 0 }
 foreach net [dict values $edited_nets] {
   if {[string match spare_g*_lo [$net getName]] || [string match spare_g*_hi [$net getName]]} { $net setDoNotTouch 1 }
 }
@@ -114,9 +133,7 @@ foreach connection $connections {
   lassign $connection inst_name pin_name
   if {[string match spare_*ff* $inst_name] && $pin_name eq "D"} {
     set pin [get_pins [layout_name $inst_name]/D]
-    note [format "  %s/D setup %.1f ps, hold %.1f ps" $inst_name \
-      [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack] \
-      [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]]
+    note "  $inst_name/D setup [worst_through $pin max] ps, hold [worst_through $pin min] ps"
   }
 }
 
