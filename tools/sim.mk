@@ -147,16 +147,18 @@ bench:
 # sampling edge of the interface specification, at six cfg_clk phases, three
 # seeds and both clock grades. COUNTER_READ_SHIFT moves the expected edge.
 COUNTER_READ_SHIFT ?= 0
+COUNTER_READ_SRC ?= $(GTOP_SRC)
+COUNTER_READ_OUT ?= $(SIM_BUILD)/counter_read
 COUNTER_READ_RUNS := $(foreach period,0.943 0.893,$(foreach offset,0 0.3 0.801 1.3 2.2 3.7,$(foreach seed,1 2 3,$(period):$(offset):$(seed))))
 .PHONY: counter-read
 counter-read: g1120-sources
-	@mkdir -p $(SIM_BUILD)/counter_read
-	@printf '%s\n' $(addprefix $(GTOP_SRC)/rtl/,dgr_pkg.sv dgr_sync.sv dgr_regs_port.sv dgr_regs_core.sv dgr_regs.sv) \
-	  verif/dgr_counter_read_tb.sv > $(SIM_BUILD)/counter_read/files.f
+	@mkdir -p $(COUNTER_READ_OUT)
+	@printf '%s\n' $(addprefix $(COUNTER_READ_SRC)/rtl/,dgr_pkg.sv dgr_sync.sv dgr_regs_port.sv dgr_regs_core.sv dgr_regs.sv) \
+	  verif/dgr_counter_read_tb.sv > $(COUNTER_READ_OUT)/files.f
 	@failed=0; for run in $(COUNTER_READ_RUNS); do \
 	  IFS=: read -r period offset seed <<< "$$run"; \
-	  log=$(SIM_BUILD)/counter_read/p$${period}_o$${offset}_s$$seed.log; \
-	  poppy sim -f $(SIM_BUILD)/counter_read/files.f --top dgr_counter_read_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	  log=$(COUNTER_READ_OUT)/p$${period}_o$${offset}_s$$seed.log; \
+	  poppy sim -f $(COUNTER_READ_OUT)/files.f --top dgr_counter_read_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
 	    --cache $(SIM_BUILD)/cache --seed $$seed +period_ns=$$period +cfg_offset_ns=$$offset +seed=$$seed +reads=300 \
 	    +shift=$(COUNTER_READ_SHIFT) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \

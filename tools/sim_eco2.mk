@@ -52,3 +52,8 @@ eco2-bench-netlist: eco2-sources
 	    printf 'PASS  netlist %-24s %6.1f s\n' "$$run" "$$seconds"; \
 	  else printf 'FAIL  netlist %-24s %6.1f s  see %s\n' "$$run" "$$seconds" "$$log"; grep -m 5 ERROR $$log; failed=1; fi; \
 	done; test $$failed -eq 0
+
+# the counters' read edge on release 1.4's patched copy
+.PHONY: eco2-counter-read
+eco2-counter-read: eco2-sources
+	$(MAKE) --no-print-directory counter-read COUNTER_READ_SRC=$(ECO2_SRC) COUNTER_READ_OUT=$(SIM_BUILD)/counter_read_eco2
