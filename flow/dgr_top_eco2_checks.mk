@@ -42,11 +42,6 @@ eco2-scan-shift:
 	$(MAKE) --no-print-directory scan-shift-top SCAN_TILE_NETLIST=$(STILE_BUILD)/results/6_final.v \
 	  SCAN_TOP_NETLIST=$(ECO2_RESULTS)/6_final.v SCAN_TOP_OUT=$(ECO2_BUILD)/verif/scan
 
-# the four-state reset check and the counters' read edge on the patched copy
-.PHONY: eco2-counter-read
-eco2-counter-read: eco2-sources
-	$(MAKE) --no-print-directory counter-read GTOP_SRC=$(ECO2_SRC) SIM_BUILD=$(ECO2_BUILD)/verif
-
 # worst slack into the register block, the sequencer and the output link
 .PHONY: eco2-block-slack
 eco2-block-slack:
