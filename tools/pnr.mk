@@ -103,3 +103,6 @@ $(1)-pnr-views: $$(if $$(filter 6_final,$$($(1)_VIEWS_STAGE)),$(1)-pnr-final,$(1
 	    VIEWS_STAGE=$$($(1)_VIEWS_STAGE) VIEWS_SDC=$$($(1)_WORK)/views/$(1)_views.sdc VIEWS_DIR=$$($(1)_WORK)/views || exit 1; \
 	done
 endef
+
+# release 1.4: the router's layer range for the ECO's listed nets
+ECO2_ROUTE_HOOK := tools/eco_route_layers.tcl
