@@ -28,7 +28,7 @@ clean:
 # makes two lists of targets side by side, within the machine's 15 cores. The
 # flow's tools take THREADS (8), so the top's function checks beside them take
 # 7 threads, as do the patched copy's beside the tile's.
-FLOW_CHECKS := g1120-limits counter-read g1120-xcheck tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth top-floorplan-check \
+FLOW_CHECKS := g1120-limits counter-read g1120-xcheck eco2-xcheck eco2-counter-read status-flag-edge tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth top-floorplan-check \
 	g1120-tile-check g1120-tile-equiv g1120-tile-early g1120-top-early-synth \
 	spare-fixes spare-tile-check spare-check-tile-placed spare-tile-equiv spare-tile-early spare-top-early-synth
 CHECK_STEPS := function-top-and-flow function-tile-eco1-g1120
@@ -45,7 +45,7 @@ function-top-and-flow:
 	$(call ci_lanes,function-top,test $(FLOW_CHECKS))
 
 function-tile-eco1-g1120:
-	$(call ci_lanes,function-tile g1120-tile-function g1120-top-function spare-tile-function spare-top-function model-test-eco1,function-eco1-ci)
+	$(call ci_lanes,function-tile g1120-tile-function g1120-top-function spare-tile-function spare-top-function model-test-eco1 model-test-eco2,function-eco1-ci function-eco2-ci)
 
 # Two lists of targets side by side, each in its order, and every target made
 # whatever failed before it. Each target writes to a log of its own in

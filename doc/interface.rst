@@ -362,7 +362,8 @@ cases:
   (a read then returns 0),
 - an access to ``WTERM`` while ``STATUS[0]`` is 0,
 - an access while the compute domain is in reset, or when a compute reset
-  arrives before the access has completed in the compute domain.
+  arrives before the access has completed in the compute domain (a read
+  then returns 0).
 
 A ``WTERM`` write changes only its own half of the 64-bit table word (the
 compute domain reads, merges and writes back).
@@ -425,8 +426,8 @@ while their domain is in reset.
 
 Compute reset alone (``rst_n``):
 
-- The pass queue, running pass, skid buffer, link framing, ``CONTROL``
-  and the counters are cleared. The contents of the tiles' accumulators
+- The pass queue, running pass, skid buffer, link framing, ``CONTROL``,
+  the counters and ``STATUS[3]`` are cleared. The contents of the tiles' accumulators
   and result buffers and of the output buffer are discarded, and no
   visibility leaves until a pass that starts after the reset completes.
   The SRAM contents are kept, among them the w-term table.

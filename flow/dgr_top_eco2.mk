@@ -61,7 +61,7 @@ ECO2_CONNECTIONS := flow/$(ECO2)/connections.txt
 ECO2_START := $(BUILD)/dgr_top_spare/results
 
 # the ECO on release 1.3's routed top, then the final report and the GDS
-ECO2_INPUTS = $(ECO2_START)/6_final.odb $(ECO2_START)/6_1_fill.sdc $(ECO2_CONNECTIONS) flow/$(ECO2)/eco.tcl \
+ECO2_INPUTS = $(ECO2_START)/6_final.odb $(ECO2_START)/6_1_fill.sdc $(ECO2_CONNECTIONS) flow/$(ECO2)/eco.tcl $(ECO2_ROUTE_HOOK) \
 	$(BUILD)/dgr_tile_spare/results/6_final.gds
 
 .PHONY: eco2-route eco2-final
@@ -72,7 +72,7 @@ eco2-route: spare-top-final
 	  cp $(ECO2_START)/6_final.odb $(ECO2_BUILD)/results/eco2_start.odb && \
 	  cp $(ECO2_START)/6_1_fill.sdc $(ECO2_BUILD)/results/eco2_start.sdc && \
 	  $(ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(ECO2)/eco.tcl RUN_LOG_NAME_STEM=eco2 \
-	    ECO_CONNECTIONS=$(ROOT)/$(ECO2_CONNECTIONS) && \
+	    ECO_CONNECTIONS=$(ROOT)/$(ECO2_CONNECTIONS) ECO_ROUTE_HOOK=$(ROOT)/$(ECO2_ROUTE_HOOK) && \
 	  test -f $(ECO2_BUILD)/results/6_1_fill.odb && \
 	  cp $(ECO2_BUILD)/results/eco2_start.sdc $(ECO2_BUILD)/results/6_1_fill.sdc && \
 	  $(call pnr_stamp,$(ECO2_BUILD)/results/6_1_fill.odb,$(ECO2_INPUTS)); fi

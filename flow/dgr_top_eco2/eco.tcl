@@ -100,7 +100,7 @@ foreach inst [dict values $used] {
 }
 note "rewired: [dict size $used] cells, [dict size $edited_nets] nets"
 
-# Only the listed nets are routed, on M2 to M5. Every other net is held
+# Only the listed nets are routed, on M2 to M5 (the hook). Every other net is held
 # by dont_touch, since the router otherwise moves neighbours to make way.
 # No incremental global route is opened: it would take the whole wire of
 # each net whose pins change, where a tapped net must keep its wire and
@@ -115,7 +115,8 @@ foreach net [$block getNets] {
 }
 note "held: [llength $held] nets"
 source $::env(FASTROUTE_TCL)
-set_net_routing -layers M2-M5 [get_nets [dict keys $listed]]
+set eco_route_nets [get_nets [dict keys $listed]]
+source $::env(ECO_ROUTE_HOOK)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco2_route_drc.rpt -droute_end_iter 64 -verbose 1
 foreach net $held { $net setDoNotTouch 0 }
 foreach net [dict values $edited_nets] {
