@@ -17,7 +17,11 @@ requirements, the architecture and that plan (G2-1 to G2-16). S findings
 come from the review of the spare-cell base's plan in the architecture
 (S-1 to S-5) and from a reading of the plan in the specification, section
 Release 1.3, by a reviewer who had only the requirements, the architecture
-and that plan (S2-1 to S2-7).
+and that plan (S2-1 to S2-7). E findings come from the review of the
+metal-only change's plan in the architecture (E-1 to E-4), and R5 findings
+from a reading of the plan in the specification, section Release 1.4, its
+connection list, patch and ECO script, by a reviewer who had only the
+requirements, the architecture and those files (R5-1 to R5-5).
 
 .. list-table::
    :header-rows: 1
@@ -512,3 +516,48 @@ and that plan (S2-1 to S2-7).
      - low
      - Plan corrected: the check runs on release 1.2's RTL and does not see the spares.
      - ``make spare-xcheck``.
+   * - E-1
+     - The set term taken from what ``OUTPUT_STALLS`` counts: after 65,535 stalls the counter's enable, into which synthesis merged the saturation compare, stays low, so ``STATUS[3]`` is never set again until a compute reset.
+     - high
+     - The set term is built from the ``out_valid`` net and the ``out_ready`` net behind its input buffer, whatever the counter holds.
+     - Bench patch, ``status_flag`` run (counter saturated, ``STATUS`` read, one more stall, the bit read set); model test ``test_status_stalled_after_counter_saturates``; ``make eco2-terms`` (the tapped nets are ``out_valid`` and ``out_ready``).
+   * - E-2
+     - A ``STATUS`` read answered at edge 3 clears the bit; a configuration reset before ``cfg_ack`` abandons the access, and the stall is never reported.
+     - medium
+     - No metal-only change avoids it: the bit is cleared when the compute domain answers, and the interface specification says so under the configuration reset.
+     - Bench patch, ``status_flag`` run (configuration reset just after edge 3, first read after it reads 0); ``make status-flag-edge`` (configuration resets at random points); model test ``test_status_read_abandoned_by_configuration_reset``.
+   * - E-3
+     - No read strobe exists. A clear from start and decode alone clears the bit on a refused write; a select without the compute reset puts 1 into ``response_data[28]`` on an access refused during reset; a select with the read misses the contents that a refused ``STATUS`` write loads.
+     - medium
+     - The read select is ``start_ready & status_address`` (start, compute reset released, not ``WTERM``, address ``0x002``) into bits 3 and 28; the clear is that select with the access a read.
+     - Equivalence of ``dgr_top_eco2``; ``make eco2-terms``; bench patch (``STATUS`` write and a read refused during a compute reset clear nothing, the refused read returns 0).
+   * - E-4
+     - Release 1.1's ECO script destroys a touched net's whole wire; ``out_ready`` and other tapped nets run up to M5 to M7, so rerouting them whole changes V5 and above.
+     - medium
+     - No incremental global route is opened, every other net is held, the listed nets are kept to M2 to M5, and tapped nets keep their wires and vias with only a branch added.
+     - ``[frozen]`` of ``dgr_top_eco2`` with V5 and above held; ``make eco2-wires``; the mask list (``make mask-list``, ``make mask-list-fail``).
+   * - R5-1
+     - The configuration bounded rerouted nets at 0, where the ECO changes 24 nets' wiring: the goal would fail.
+     - high
+     - The bound is the connection list's 24 nets.
+     - Sign-off goals of ``dgr_top_eco2``.
+   * - R5-2
+     - The layer range of the listed nets was set with a command that only the team's router has, in a layout script outside ``tools/``; stock OpenROAD stops at that line.
+     - medium
+     - The command moved into a router hook in ``tools/``, which the ECO stage sources.
+     - ``make eco2-route``; ``make eco2-wires`` (no change on V5 or above).
+   * - R5-3
+     - The bench did not check the data of a ``STATUS`` read refused during a compute reset, so a select without the reset (bit 28 read as 1) passed it; only equivalence saw it.
+     - low
+     - The interface specification says such a read returns 0, and the bench checks it.
+     - Bench patch, ``status_flag`` run; equivalence of ``dgr_top_eco2``.
+   * - R5-4
+     - Two hold figures for the flag's data input: +10.4 ps from the ECO stage's session, +17.1 ps in the plan's table.
+     - low
+     - The plan names both sessions: the ECO stage times with the flow's SDC and both corners loaded, the table with the functional SDC one corner a session. Sign-off's figure is in the record.
+     - Sign-off ``slack`` and ``corners`` of ``dgr_top_eco2``.
+   * - R5-5
+     - The plan left out the mask list in the integration notes, each tapped net's hold, and several own checks (flat timing, insertion and skew, accumulator-file ports, SLVT, drop, views, the LEF, the rebuild of releases 1.0 to 1.3); the interface's compute-reset list omitted ``STATUS[3]``.
+     - low
+     - Added to the plan, the integration notes and the interface specification.
+     - ``make signoff``: the own checks of release 1.4 and ``make release-checksums``.

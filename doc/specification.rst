@@ -1596,9 +1596,11 @@ the detailed router once, with no incremental global route: that session
 takes the whole wire of every net whose pins change, which on a tapped net
 would reroute its upper layers (design review, E-4). Every other net is
 held by dont_touch for the route, since the router otherwise moves a
-neighbour to make way, and the listed nets are kept to M2 to M5
-(``set_net_routing``). The router keeps a tapped net's wires and vias and
-adds only the branch to its new pins. ``make eco2-wires`` compares the
+neighbour to make way, and the listed nets are kept to M2 to M5 by a
+router hook (``tools/eco_route_layers.tcl``). The router keeps a tapped
+net's wires and vias and adds only the branch to its new pins; it may
+re-make the small metal patches that it adds for minimum area where a
+branch joins, and the comparison lists those. ``make eco2-wires`` compares the
 start and final DEFs net by net and fails unless only the listed nets
 changed, every tapped net kept all its wires and vias, and no change
 reaches V5 or above. ``make mask-list`` compares the two GDS layer by
@@ -1607,50 +1609,66 @@ layer and fails on any layer outside M1 to M5 and V1 to V4.
 Timing
 ~~~~~~
 
-The flow's timer on release 1.3's routed top and on the ECO's, one corner a
-session with the extracted wires (``make eco2-paths``, ``make
-eco2-block-slack``), worst setup and hold in ps:
+The flow's timer on release 1.3's routed top and on the ECO's, with the
+functional constraints and one corner a session on the extracted wires
+(``make eco2-paths``), worst setup and hold in ps through each tapped net
+and into each changed register:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 36 16 16 16 16
 
    * - Through or into
      - Slow, 1.3
      - Slow, 1.4
      - Fast, 1.3
      - Fast, 1.4
-   * - ``net261`` (``out_ready``), setup
-     - +87.9
-     - +86.2
-     - +207.8
-     - +206.7
-   * - ``net261``, hold
-     - +39.1
-     - +33.7
-     - +23.5
-     - +17.1
-   * - ``net434`` (``out_valid``), setup
-     - +138.5
-     - +125.4
-     - +272.0
-     - +266.3
-   * - ``_07131_``, ``_07111_``, ``_07026_``, ``net4354``, setup
-     - +262.8 or more
-     - +251.3 or more
-     - +580.7 or more
-     - +575.7 or more
-   * - flag's flop D, setup and hold
+   * - ``net261`` (``out_ready``)
+     - +87.9, +39.1
+     - +86.2, +33.7
+     - +207.8, +23.5
+     - +206.7, +17.1
+   * - ``net434`` (``out_valid``)
+     - +138.5, +141.1
+     - +125.4, +137.1
+     - +272.0, +46.9
+     - +266.3, +50.7
+   * - ``_07131_`` (``start_ready``)
+     - +262.8, +315.6
+     - +253.3, +322.3
+     - +585.6, +149.9
+     - +580.4, +153.8
+   * - ``_07111_`` (address ``0x002``; a crossing, no hold)
+     - +265.7
+     - +251.3
+     - +593.9
+     - +587.9
+   * - ``_07026_`` (``write``)
+     - +381.8, +153.9
+     - +294.4, +162.2
+     - +640.8, +68.3
+     - +602.2, +72.2
+   * - ``net4354`` (compute reset)
+     - +314.2, +287.6
+     - +303.9, +268.6
+     - +580.7, +132.7
+     - +575.7, +126.3
+   * - ``spare_g02_ff_clk_1_scan`` (the flag's QN)
+     - +753.6, +54.5
+     - +604.5, +80.7
+     - +812.2, +17.9
+     - +741.1, +30.9
+   * - flag's flop D
      -
      - +293.2, +33.7
      -
      - +610.9, +17.1
-   * - ``response_data[3]`` D, setup and hold
+   * - ``response_data[3]`` D
      - +227.3, +108.0
      - +169.0, +131.3
      - +575.0, +44.3
      - +548.7, +53.7
-   * - ``response_data[28]`` D, setup and hold
+   * - ``response_data[28]`` D
      - +367.5, +127.5
      - +294.4, +192.6
      - +636.8, +54.0
@@ -1658,10 +1676,14 @@ eco2-block-slack``), worst setup and hold in ps:
 
 The ``out_ready`` paths, which set the output link's slack, lose 1.7 ps
 of setup to the inverter's load; the top's worst setup stays the
-``in_valid`` path of release 1.3 (+77.3 ps in the flow, both before and
-after). The flag's hold at the fast corner (+17.1 ps, from ``out_ready``)
-needs none of the group's hold buffers. These are the flow's figures;
-sign-off's are in the level's record.
+``in_valid`` path of release 1.3. The ECO stage's own session, with the
+flow's constraints (scan enable free) and both corners loaded, reads
++77.3 ps setup and +8.3 ps hold for the whole top before and after, and
++10.4 ps of hold into the flag's data input, against +17.1 ps here. No
+path needs the group's hold buffers. ``make eco2-block-slack`` gives the
+register block's worst setup at the slow corner as +169.0 ps
+(``response_data[3]``), against +181.1 ps in release 1.3. These are the
+flow's figures; sign-off's are in the level's record.
 
 How the checks see the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1694,3 +1716,14 @@ How the checks see the change
   link's handshake at each rising ``clk`` edge as one ordered stream, and
   a register read stands between edges 2 and 3. Its tests check the
   model's rules for both fields in that order, not a trace of the RTL.
+- The other own checks of release 1.3 run on the ECO's database: flat
+  timing of both modes, insertion and skew, the accumulator-file ports of
+  every tile, the channels and SLVT share, the outline and floorplan, the
+  drop at the SRAMs from sign-off's run, and the views read back, with the
+  LEF of the top equal to release 1.0's. ``make eco2-terms`` checks every
+  listed term on the ECO's netlist and the tapped nets' terms on release
+  1.3's. The same ``make signoff`` rebuilds releases 1.0 to 1.3, and
+  ``make release-checksums`` compares their routed DEFs and views with
+  their records.
+- The layers that differ between release 1.3's and release 1.4's GDS go
+  into the integration notes as the mask list.
