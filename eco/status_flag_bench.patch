@@ -1,6 +1,6 @@
 diff -ruN a/tb/dgr_top_tb.sv b/tb/dgr_top_tb.sv
---- a/tb/dgr_top_tb.sv	2026-12-23 22:29:28.336581829 +0000
-+++ b/tb/dgr_top_tb.sv	2026-12-23 22:41:45.085639208 +0000
+--- a/tb/dgr_top_tb.sv	2026-12-23 23:34:41.573525943 +0000
++++ b/tb/dgr_top_tb.sv	2026-12-23 23:34:43.249515252 +0000
 @@ -12,6 +12,9 @@
    localparam int CFG_TIMEOUT = 200;
    localparam int SUSTAINED_PASSES = 4;
@@ -417,7 +417,7 @@ diff -ruN a/tb/dgr_top_tb.sv b/tb/dgr_top_tb.sv
 +    #(high_ns / 3.0) rst_n = 1'b0;
 +    while (!compute_down)
 +      @(negedge clk);
-+    expect_error(1'b0, ADDR_STATUS, '0, "STATUS during compute reset");
++    expect_error(1'b0, ADDR_STATUS, '0, "STATUS during compute reset", 1'b1);
 +    expect_error(1'b1, ADDR_STATUS, 32'h8, "STATUS during compute reset");
 +    @(negedge clk);
 +    #(high_ns / 2.0) rst_n = 1'b1;
