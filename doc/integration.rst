@@ -711,3 +711,54 @@ for later metal-only fixes. For chip integration:
   1.0's pins and outline, and the hold at the SRAM inputs (about 50 ps
   at every corner), met with the group's hold buffers. Figures for fixes
   of the planned kinds are in the specification, section Release 1.3.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with two new ``STATUS`` fields, made in metal
+alone on release 1.3's routed top. Every cell, its master and its place,
+fill included, is release 1.3's, and the tile is release 1.3's spare tile
+as it stands. For chip integration:
+
+- Software reads ``STATUS[31:28]``, the metal revision: 1 in release 1.4,
+  0 in releases 1.0 to 1.3. ``STATUS[3]`` (output stalled) is set by every
+  ``clk`` edge at which the output link stalls and cleared by the read that
+  returns it, so a poll of ``STATUS`` tells whether the visibility
+  consumer held the link since the last poll, also after ``OUTPUT_STALLS``
+  has stopped at 65,535. A configuration reset that abandons a ``STATUS``
+  read after the compute domain answered it loses that read's report;
+  ``OUTPUT_STALLS`` still counts those stalls. The interface specification,
+  section Register port, gives both fields.
+- Masks that change against release 1.3: M1, V1, M2, V2, M3, V3, M4, V4
+  and M5. V5 and every layer above it (M6, V6, M7, V7, M8, V8, M9) and
+  every base layer (well, active, gate, the threshold and cut layers, V0)
+  are release 1.3's. The list comes from ``make mask-list``, a layer by
+  layer comparison of the two GDS files; the same comparison fails
+  release 1.2's top against release 1.3's on its base layers
+  (``make mask-list-fail``).
+- The LEF of the block is release 1.0's, byte for byte, and the Liberty
+  views have release 1.0's pins and arcs (``make eco2-views-check``).
+- Scan chains are release 1.3's: chain 8 holds 3,430 flops, among them
+  the spare flop that now holds ``STATUS[3]`` (``spare_g02_ff_clk_1``), in
+  its place; a test program for release 1.3 applies unchanged, with that
+  flop's captured value now a function of the design.
+- Spares used: eleven gates and one flop in groups 01 to 03, listed in
+  the specification, section Release 1.4. What remains for a later fix:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 84
+
+     * - Group
+       - Free spares
+     * - 01
+       - INV, 2 NAND2, 2 NOR2, OAI21, AO22, XOR2, BUFx6f, 3 hold buffers,
+         the ``clk`` and ``cfg_clk`` flops
+     * - 02
+       - INV, 2 NAND2, AOI21, OAI21, AO22, XOR2, BUFx6f, 3 hold buffers,
+         the ``cfg_clk`` flop
+     * - 03
+       - INV, NAND2, NOR2, AOI21, OAI21, 2 AO22, XOR2, BUFx6f, 3 hold
+         buffers, the ``clk`` and ``cfg_clk`` flops
+     * - 04 to 16
+       - every spare, as in release 1.3
