@@ -1,6 +1,6 @@
 diff -ruN a/tb/dgr_xcheck_top_tb.sv b/tb/dgr_xcheck_top_tb.sv
---- a/tb/dgr_xcheck_top_tb.sv	2026-12-23 22:19:19.170198065 +0000
-+++ b/tb/dgr_xcheck_top_tb.sv	2026-12-23 22:19:44.850190260 +0000
+--- a/tb/dgr_xcheck_top_tb.sv
++++ b/tb/dgr_xcheck_top_tb.sv
 @@ -1,3 +1,8 @@
 +// A netlist keeps the flag under another name, so its run defines the path.
 +`ifndef XCHECK_STATUS_FLAG
@@ -10,16 +10,22 @@ diff -ruN a/tb/dgr_xcheck_top_tb.sv b/tb/dgr_xcheck_top_tb.sv
  module dgr_xcheck_top_tb;
  
    import dgr_pkg::*;
-@@ -139,6 +144,8 @@
+@@ -137,8 +142,14 @@
+         fail($sformatf("in_ready %b, out_valid %b in reset", in_ready, out_valid));
+       if (out_valid === 1'b1 && $isunknown(out_data))
          fail($sformatf("out_data %h with out_valid", out_data));
++`ifndef XCHECK_NETLIST
++      // a netlist's scan outputs are chain flops, which scan_en = 0 leaves
++      // to their functional data
        if ($isunknown(scan_out))
          fail($sformatf("scan_out %b", scan_out));
++`endif
 +      if ((rst_n || compute_edges > 2) && $isunknown(`XCHECK_STATUS_FLAG))
 +        fail($sformatf("STATUS[3] flag %b", `XCHECK_STATUS_FLAG));
      end
  
      if (!link_holding && link_queue.size() > 0) begin
-@@ -157,6 +164,20 @@
+@@ -157,6 +168,20 @@
        words_out++;
    end
  
@@ -40,7 +46,7 @@ diff -ruN a/tb/dgr_xcheck_top_tb.sv b/tb/dgr_xcheck_top_tb.sv
    // configuration domain outputs
    int acks = 0;
  
-@@ -216,6 +237,24 @@
+@@ -216,6 +241,24 @@
      end
    endtask
  
@@ -65,7 +71,7 @@ diff -ruN a/tb/dgr_xcheck_top_tb.sv b/tb/dgr_xcheck_top_tb.sv
    // link words
    task automatic send(input logic [1:0] kind, input logic [127:0] data);
      link_queue.push_back('{kind, data});
-@@ -269,10 +308,12 @@
+@@ -269,10 +312,12 @@
          cfg_finish();
        end
      join
@@ -79,7 +85,7 @@ diff -ruN a/tb/dgr_xcheck_top_tb.sv b/tb/dgr_xcheck_top_tb.sv
      for (int address = 0; address < 4; address++)
        cfg_access(1'b1, 12'h400 + 12'(address), draw(state));
      cfg_access(1'b0, 12'h401, '0);
-@@ -290,6 +331,7 @@
+@@ -290,6 +335,7 @@
      in_valid = 1'b0;
      #(period_ns / 4.0) rst_n = 1'b1;
      wait_compute_up();
@@ -87,7 +93,7 @@ diff -ruN a/tb/dgr_xcheck_top_tb.sv b/tb/dgr_xcheck_top_tb.sv
      expect_counters_clear("after the compute reset");
      words_out = 0;
      send_pass(2, PIXELS);
-@@ -308,6 +350,7 @@
+@@ -308,6 +354,7 @@
      wait_config_up();
      cfg_start(1'b0, 12'h001, '0);
      cfg_finish();

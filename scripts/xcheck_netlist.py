@@ -82,7 +82,7 @@ def main():
 
         cell, name, pin, net = flag_net(modules[options.top], options.flag)
         with open(os.path.join(options.out, "flag.svh"), "w", encoding="utf-8") as handle:
-            handle.write(f"`define XCHECK_STATUS_FLAG dut.{net}\n")
+            handle.write(f"`define XCHECK_STATUS_FLAG dut.{net}\n`define XCHECK_NETLIST\n")
     except (NetlistError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"ERROR {error}")
         return 1
