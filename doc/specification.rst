@@ -1727,3 +1727,17 @@ How the checks see the change
   their records.
 - The layers that differ between release 1.3's and release 1.4's GDS go
   into the integration notes as the mask list.
+
+Results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first ECO run routed the listed nets with 0 violations, but a
+neighbour moved and three new nets took M6 through V5; holding every other
+net and keeping the listed nets to M2 to M5 gave exactly the 24 listed
+nets and the masks M1 to M5 and V1 to V4. ``dgr_top_eco2`` then passed its
+whole sign-off (SIGNOFF PASS) in the development build with release 1.3's
+figures: setup +75.8 ps, hold +8.3 ps, 165.8 mW, no cell added, removed,
+resized or moved. The figures come from the runs recorded in
+``runs/dgr_top_eco2/closure.rst`` and ``runs/release_1_4.rst``, which
+also list what did not run: the clean ``make signoff`` of all eight
+configurations and the release run.

@@ -250,3 +250,14 @@ tile abstract are estimates.
      - 0 beyond stock
      - die 94,732 um2, LEF of both levels equal to release 1.0's
      - ``release_1_3.rst`` (SIGNOFF PASS, all seven)
+   * - ECO top, runs 1 and 2
+     - 5969651
+     - metal-only ECO on the routed top, whole sign-off, own checks
+     - +75.8 at sign-off (flow +77.3 before and after)
+     - 0
+     - +8.3
+     - 0
+     - 0 beyond stock
+     - run 1: a neighbour moved and M6/V5 used; run 2: 24 listed nets, masks M1 to M5
+     - ``dgr_top_eco2/closure.rst`` (SIGNOFF PASS, development build)
+

@@ -63,6 +63,20 @@ dgr_top_eco1,setup_slack_ns,0.032953
 dgr_top_eco1,synth_cells,10931
 dgr_top_eco1,timed_endpoints,21606
 dgr_top_eco1,wire_length_um,488023
+dgr_top_eco2,bench_cycles_per_visibility,128
+dgr_top_eco2,cell_area_um2,2711.3
+dgr_top_eco2,core_area_um2,7708.08
+dgr_top_eco2,die_area_um2,94732
+dgr_top_eco2,excepted_endpoints,616
+dgr_top_eco2,exceptions,17
+dgr_top_eco2,hold_slack_ns,0.008348
+dgr_top_eco2,max_delays_ns,15.893
+dgr_top_eco2,period_ns,0.893
+dgr_top_eco2,power_mw,165.773
+dgr_top_eco2,setup_slack_ns,0.07583
+dgr_top_eco2,synth_cells,10926
+dgr_top_eco2,timed_endpoints,21652
+dgr_top_eco2,wire_length_um,486260
 dgr_top_g1120,bench_cycles_per_visibility,128
 dgr_top_g1120,cell_area_um2,2664.29
 dgr_top_g1120,core_area_um2,7708.08
