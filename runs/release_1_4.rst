@@ -138,4 +138,7 @@ Not covered
 - The model's tests check its own rules, not an RTL trace.
 - The drop at the w-term table reads 1.38% against release 1.3's recorded
   1.29%, with the same power; the cause was not traced.
-- CI ran on commit adc5276 beside the whole sign-off run.
+- CI passed on commit adc5276 in 63.6 minutes, beside the whole sign-off
+  run and a layout build (``function-top-and-flow`` 2,187 s,
+  ``function-tile-eco1-g1120`` 1,617 s, of which ``function-eco2-ci``
+  980 s); an unshared run was not timed.

@@ -131,10 +131,11 @@ within the whole sign-off run of `signoff/dgr_top_eco1.toml`.
 234 minutes on 8 threads for seven configurations (`runs/release_1_3.rst`);
 with release 1.4 it has not run yet.
 
-CI took 18.3 minutes for commit 29198e7, on a machine shared with the
-whole sign-off runs of `make signoff`. Its steps and their times are in
-`runs/release_1_3.rst` (section CI), and the earlier CI times in the
-earlier release records.
+CI passed (2 passed, 0 failed) on commit adc5276 in 63.6 minutes, on a
+machine shared with a whole sign-off run and a layout build; each of its
+two steps ran about twice as long as alone. Release 1.3's CI took 18.3
+minutes (`runs/release_1_3.rst`, section CI); release 1.4 adds the patched
+copy's bench (980 s here) beside release 1.1's.
 
 ## Repository
 
