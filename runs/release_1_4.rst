@@ -12,7 +12,7 @@ What was run
 ------------
 
 The development build rebuilt releases 1.0, 1.2 and 1.3 from their
-unchanged scripts (the routed DEFs of ``dgr_tile``, ``dgr_top``,
+unchanged scripts (the routed DEFs of ``dgr_tile``, ``dgr_top`` (twice),
 ``dgr_tile_g1120``, ``dgr_tile_spare`` and ``dgr_top_spare`` matched their
 records), made the ECO from release 1.3's routed top and ran, on it:
 
@@ -129,9 +129,6 @@ Not covered
   figures here come from the development build, whose release 1.3 DEF
   matched its record.
 - ``signoff run --release`` on ``dgr_top_eco2`` did not run.
-- The comparison of release 1.4's views with release 1.0's
-  (``make eco2-views-check``) ran without release 1.0's views in the
-  development build; the LEF's checksum equals release 1.3's recorded one.
 - The router re-made three minimum-area patches of the tapped net
   ``_07111_`` (two on M3, one on M5); its wires and vias stayed.
 - The four-state check on a netlist leaves the scan outputs out.

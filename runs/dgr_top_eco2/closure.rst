@@ -143,10 +143,11 @@ On the ECO's database in the development build, each passing:
    * - flag edges, counter read (``make status-flag-edge``, ``make eco2-counter-read``)
      - 36 runs and 36 runs passed
    * - views (``make eco2-views``)
-     - LEF byte-equal to release 1.3's and so to release 1.0's
-       (``7d51d2f7``); Liberty with the same pins and arcs; read-back
-       timing passed. The comparison with release 1.0's views did not run
-       here, since the development build has no release 1.0 views
+     - ``make eco2-views-check`` passed: read back and timed, the LEF
+       equal to release 1.0's (``7d51d2f7``, rebuilt; release 1.0's top
+       DEF matched its record), the Liberty with release 1.3's pins and
+       arcs, ``out_ready`` hold +26.8 ps and clk to ``out_valid``
+       +10.8 ps at the slow corner
    * - paths of the change (``make eco2-paths``, ``make eco2-block-slack``)
      - as in the specification, section Release 1.4
 
