@@ -25,9 +25,11 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Continuous integration (.ci/run makes each step and counts). Each step
-# makes two lists of targets side by side, within the machine's 15 cores. The
+# makes lists of targets side by side, within the machine's 15 cores. The
 # flow's tools take THREADS (8), so the top's function checks beside them take
-# 7 threads, as do the patched copy's beside the tile's.
+# 7 threads. A top bench's build is one large compile on one core for most
+# of its time, so release 1.4's patched copy builds its bench in the first
+# step, beside the other two lanes, and release 1.1's in the second.
 FLOW_CHECKS := g1120-limits counter-read g1120-xcheck eco2-xcheck eco2-counter-read status-flag-edge tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth top-floorplan-check \
 	g1120-tile-check g1120-tile-equiv g1120-tile-early g1120-top-early-synth \
 	spare-fixes spare-tile-check spare-check-tile-placed spare-tile-equiv spare-tile-early spare-top-early-synth
@@ -42,18 +44,18 @@ check-steps:
 
 function-top-and-flow: export FUNCTION_THREADS := 7
 function-top-and-flow:
-	$(call ci_lanes,function-top,test $(FLOW_CHECKS))
+	$(call ci_lanes,function-top,test $(FLOW_CHECKS),model-test-eco2 function-eco2-ci)
 
 function-tile-eco1-g1120:
-	$(call ci_lanes,function-tile g1120-tile-function g1120-top-function spare-tile-function spare-top-function model-test-eco1 model-test-eco2,function-eco1-ci function-eco2-ci)
+	$(call ci_lanes,function-tile g1120-tile-function g1120-top-function spare-tile-function spare-top-function model-test-eco1,function-eco1-ci)
 
-# Two lists of targets side by side, each in its order, and every target made
+# Two or three lists of targets side by side, each in its order, and every target made
 # whatever failed before it. Each target writes to a log of its own in
 # $(CI_LOGS), and the step prints a line for each target, then the end of
 # each failed target's log.
 define ci_lanes
 	@mkdir -p $(CI_LOGS) && rm -f $(CI_LOGS)/$@.failed
-	@for lane in "$(1)" "$(2)"; do \
+	@for lane in "$(1)" "$(2)" "$(3)"; do \
 	  for target in $$lane; do \
 	    start=$$SECONDS; \
 	    if $(MAKE) --no-print-directory $$target > $(CI_LOGS)/$$target.log 2>&1; then \

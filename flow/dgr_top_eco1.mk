@@ -8,7 +8,8 @@ ECO1_SRC_REL := $(patsubst $(ROOT)/%,%,$(ECO1_SRC))
 ECO1_PATCHES := $(sort $(wildcard eco/output_stalls_*.patch))
 ECO1_COPIED := rtl tb tests designs model
 
-# The copy is made afresh in a scratch folder and synchronized by content, so
+# The copy is made afresh in a scratch folder of its own (so that targets
+# made side by side can each make it) and synchronized by content, so
 # that unchanged files keep their dates. Paths in the copy's design
 # description are rewritten to point into the copy.
 ECO1_REWRITE = import json, os, sys; \
@@ -22,14 +23,12 @@ ECO1_REWRITE = import json, os, sys; \
 
 .PHONY: eco1-sources
 eco1-sources:
-	rm -rf $(ECO1_BUILD)/src.new && mkdir -p $(ECO1_BUILD)/src.new
-	cp -r $(ECO1_COPIED) $(ECO1_BUILD)/src.new/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_BUILD)/src.new < $$patch || exit 1; done
-	! find $(ECO1_BUILD)/src.new -name '*.rej' -o -name '*.orig' | grep .
-	$(PYTHON) -c '$(ECO1_REWRITE)' $(ECO1_BUILD)/src.new/designs/dgr_top.json $(ECO1_SRC_REL)
-	mkdir -p $(ECO1_SRC)
-	rsync -rc --delete $(ECO1_BUILD)/src.new/ $(ECO1_SRC)/
-	rm -rf $(ECO1_BUILD)/src.new
+	mkdir -p $(ECO1_BUILD) && new=$$(mktemp -d $(ECO1_BUILD)/src.new.XXXXXX) && \
+	cp -r $(ECO1_COPIED) $$new/ && \
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $$new < $$patch || exit 1; done && \
+	! find $$new -name '*.rej' -o -name '*.orig' | grep . && \
+	$(PYTHON) -c '$(ECO1_REWRITE)' $$new/designs/dgr_top.json $(ECO1_SRC_REL) && \
+	mkdir -p $(ECO1_SRC) && rsync -rc --delete $$new/ $(ECO1_SRC)/ && rm -rf $$new
 
 # bench, lock, mutants and coverage of the patched copy
 .PHONY: function-eco1
