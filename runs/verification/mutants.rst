@@ -241,3 +241,22 @@ Mutant 15 lies in the new logic (``out_ready`` stuck at 0 in
 the same as in release 1.0, for the reasons given above. Lines were
 covered to 99.878% and branches to 99.402%, with the same three places
 missed as in release 1.0.
+
+Release 1.4
+-----------
+
+The whole sign-off run of ``signoff/dgr_top_eco2.toml`` with ``--record``
+(development build, design of commit 5969651) and its run with the
+release bars drew their mutants from the patched copy with the bench
+patches of releases 1.1 and 1.4. Both draws are the same: all 30 of the
+general draw were caught, and 18 of 20 in control logic, with one more
+proved equivalent. The two survivors are 93 and 110, the same as in
+releases 1.0 and 1.1, for the reasons given above. Mutant 15 is release
+1.1's (``out_ready`` stuck at 0 in ``output_stall``), caught again. No
+mutant of this draw lies in release 1.4's new logic (the
+output-stalled flag, its clear and the two read bits), so mutation says
+nothing about how well the bench sees that logic; a draw aimed at those
+lines was not run. The new logic is covered by lines and branches, and by
+the targeted edge runs of ``make status-flag-edge``. Lines were covered to
+99.879% (824 of 825) and branches to 99.407% (503 of 506), with the same
+three places missed as in release 1.0.

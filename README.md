@@ -123,7 +123,11 @@ The project's own checks, each on its release's databases or sources:
 | `make check` | what CI runs: `make test`, sign-off's lock, design, bench, mutant and coverage checks of both levels, the lock, design and bench checks of release 1.1's patched copy, the lock and design checks of both levels of releases 1.2 and 1.3, the lock, design and bench checks of release 1.4's patched copy with its four-state, counter-read and flag-edge checks, the model tests of both patched copies, the tiles of releases 1.0, 1.2 and 1.3 through placement with their floorplan, scan and SLVT checks and the spare check, equivalence of each placed tile to the RTL, early sign-off of both levels of releases 1.0, 1.2 and 1.3, the timing of the planned spare fixes, and the top's floorplan check |
 
 CI runs `.ci/run`, which installs what it needs and runs the two steps of
-`make check` with a log per target in `build/ci`. For release 1.1's
+`make check` with a log per target in `build/ci`. The first step runs three
+lanes side by side (the top's function checks, the flow's checks, and
+release 1.4's model tests and patched bench), the second two (the tile's
+function checks with the lock and design checks of releases 1.2 and 1.3, and release 1.1's
+patched bench). For release 1.1's
 patched copy CI runs only the lock, design and bench checks. The mutant and coverage checks of the
 patched RTL would add about 12 minutes, so they run in `make signoff`,
 within the whole sign-off run of `signoff/dgr_top_eco1.toml`.
