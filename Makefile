@@ -99,7 +99,7 @@ SIGNOFF_STEPS := signoff-build tile-check tile-reports g1120-tile-check g1120-ti
 	eco2-scan-shift eco2-bench-netlist signoff-eco2-xcheck-netlist \
 	xcheck eco1-xcheck g1120-xcheck spare-xcheck eco2-xcheck counter-read eco2-counter-read status-flag-edge
 
-# Releases 1.0 to 1.3 rebuilt against their records: routed DEFs and
+# Releases 1.0 to 1.4 rebuilt against their records: routed DEFs and
 # every view but the GDS, which carries its write time and is judged again
 # by sign-off.
 .PHONY: release-checksums
@@ -110,6 +110,8 @@ release-checksums:
 	$(PYTHON) scripts/release_checksums.py --record runs/release_1_2.rst --root $(BUILD) --prefix views_g1120/ --exclude-suffix .gds
 	$(PYTHON) scripts/release_checksums.py --record runs/release_1_3.rst --root $(BUILD) --prefix dgr_
 	$(PYTHON) scripts/release_checksums.py --record runs/release_1_3.rst --root $(BUILD) --prefix views_spare/ --exclude-suffix .gds
+	$(PYTHON) scripts/release_checksums.py --record runs/release_1_4.rst --root $(BUILD) --prefix dgr_top_eco2/
+	$(PYTHON) scripts/release_checksums.py --record runs/release_1_4.rst --root $(BUILD) --prefix views_eco2/ --exclude-suffix .gds
 
 .PHONY: signoff signoff-build signoff-tile signoff-top signoff-scan-tile signoff-scan-top
 signoff:

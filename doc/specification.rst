@@ -1738,6 +1738,9 @@ nets and the masks M1 to M5 and V1 to V4. ``dgr_top_eco2`` then passed its
 whole sign-off (SIGNOFF PASS) in the development build with release 1.3's
 figures: setup +75.8 ps, hold +8.3 ps, 165.8 mW, no cell added, removed,
 resized or moved. The figures come from the runs recorded in
-``runs/dgr_top_eco2/closure.rst`` and ``runs/release_1_4.rst``, which
-also list what did not run: the clean ``make signoff`` of all eight
-configurations and the release run.
+``runs/dgr_top_eco2/closure.rst`` and ``runs/release_1_4.rst``. The
+release run of ``dgr_top_eco2`` passed in the development build. A
+``make signoff`` from a clean clone rebuilt the routed DEFs of releases
+1.0 to 1.4 as recorded and passed the sign-off runs of six configurations (releases 1.0 to 1.2 and release 1.3's tile); the
+rest of that run, which takes about eight hours in all, did not run, as
+the record lists.

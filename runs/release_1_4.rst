@@ -24,16 +24,91 @@ records), made the ECO from release 1.3's routed top and ran, on it:
 
 - the own checks of release 1.4, listed below.
 
-Not run in this release: the one ``make signoff`` from a clean clone that
-builds every release and signs off all eight configurations. On this
-machine it takes well over four hours (release 1.3's took 234 minutes for
-seven configurations, and a whole sign-off of the top alone takes about
-70 minutes here), which did not fit beside the development work; it is
-the next run to make. ``make release-checksums`` now also compares
-release 1.3's routed DEFs and views, and runs in that ``make signoff``;
-``signoff run --release`` on ``dgr_top_eco2`` did not run either: the
-recorded whole run took 87 minutes, and the release run follows the
-clean ``make signoff``.
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/dgr_top_eco2.toml --release -j 6`` ran in the
+development build, on the routed DEF that the clean clone below rebuilt
+byte for byte, and passed in 96.3 minutes, beside the clean clone's layout
+builds::
+
+    SIGNOFF PASS dgr_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+With the release bars the ``record`` check passes too: its figures match
+the row that the run with ``--record`` wrote. The sign-off command refuses
+``--release`` and ``--record`` in one run ("CI and releases compare
+figures with the record; write it in a run of your own"), so the record
+comes from the whole run above. The drop at the SRAMs from this run's
+``ir`` report is 1.38% again (``make top-ir-columns`` on it), so the
+figure does not depend on the run's core count.
+
+Clean clone
+~~~~~~~~~~~
+
+``make signoff THREADS=8`` started from a clean clone of commit df2799d
+with an empty build folder and an empty home folder. Its layout builds of
+all five releases came out as recorded: the eight routed DEFs equal the
+records of releases 1.0 to 1.3 and the development build's release 1.4
+DEF, and every view of release 1.4 but the GDS (which carries its write
+time) equals the development build's. ``make release-checksums`` was made
+by hand in the clean clone after the builds, ahead of its own step, and
+passed: 16 of 16 files of release 1.0, 8 of 8 of release 1.1, 5 routed
+DEFs and 16 views of release 1.2, and 7 routed DEFs and 16 views of
+release 1.3, each as recorded.
+
+The whole run does not fit one working session on this machine. Its
+builds, with the tiles' checks and reports, took 78 minutes (beside the
+release run above); the sign-off runs took 22 minutes for ``dgr_tile``
+(beside the release run), 58 for ``dgr_top``, 63 for ``dgr_top_eco1``
+(beside a CI run), 16 for ``dgr_tile_g1120``, 56 for
+``dgr_top_g1120`` and 19 for ``dgr_tile_spare``. The DRC deck on 199 of the top's 992 windows, about
+three minutes of one core a window, is most of a top's run. Five tops,
+three tiles and the own checks come to about eight hours.
+
+The run gave, in order::
+
+    SIGNOFF PASS dgr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dgr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS dgr_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS dgr_tile_g1120: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dgr_top_g1120: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS dgr_tile_spare: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+It was stopped at the start of ``signoff-spare-top``, to end the session
+between runs. Its sign-off runs were made with ``--record`` and left
+``runs/signoff.csv`` unchanged. The
+steps still to make are that one and every step after it in
+``SIGNOFF_STEPS``: the sign-off runs of ``dgr_top_spare`` and ``dgr_top_eco2``
+and every own check
+of the five releases. They can be made in the same clone and build
+folder with ``make signoff SIGNOFF_STEPS="..."`` (without
+``signoff-build``, which empties the build folder).
+
+Release 1.4's routed DEF, from the clean clone::
+
+    a9a2e4232eca92ec5f70ae5055eedbc4b95d8f3ea0953d0a9ee5ff345f8311e5  dgr_top_eco2/results/6_final.def
+
+Release 1.4's views, ``build/views_eco2`` of the clean clone (the GDS
+carries its write time and is not compared by ``make release-checksums``)::
+
+    fa576d4b0bddd5f84efb6df89f9c20636ecb83142a0a0cab76a8e902e5e9458d  views_eco2/dgr_tile/dgr_tile.gds
+    42968d0c5beb491781657a9bf056836bb8170c03ca3e4efe41432156524f5de8  views_eco2/dgr_tile/dgr_tile.lef
+    bf3397ac0efdbc96bc9b9649616a81942efc5d3e586f7357f9a9a24017f17aea  views_eco2/dgr_tile/dgr_tile.spef
+    e7100e3431367711fb11cc8a86607bb1f1fa344a0f0ee2ace8e7b34da87f849c  views_eco2/dgr_tile/dgr_tile.v
+    ce3bda1a9c16e2119d84836f9d8c41a398eaf64b4ae03a3be5e64dc7ca95e439  views_eco2/dgr_tile/dgr_tile_fast.lib
+    7f7b38252678dfbd3f3a91e0d27bf977f5500d9ee032ecfaa96f3c19e5ad994c  views_eco2/dgr_tile/dgr_tile_func.sdc
+    9331e792b42173645b98b77e044cc9692ddf3ebd82c383311b85096e74d28075  views_eco2/dgr_tile/dgr_tile_shift.sdc
+    e7f50ae9e59670bb5b3b8861a74254a0b5d2f301be89853e92398f83cb74576c  views_eco2/dgr_tile/dgr_tile_slow.lib
+    8f07057af7810989c049fa4b4d53723702c629f58d50b453445b06dec2fa8a9e  views_eco2/dgr_tile/dgr_tile_typ.lib
+    77b0e8e33403ada2b69e809e79f33f583302e5db052a868a4f959a463f18cbe0  views_eco2/dgr_top/dgr_top.gds
+    7d51d2f7985352aae8ae905a89fb74f2cc3ffdd2d759b11edea1b9b154bf0ce9  views_eco2/dgr_top/dgr_top.lef
+    a81f51d0fab2ec7f2534538606cb8c32119a408b3dbb41f934e08ef934afac47  views_eco2/dgr_top/dgr_top.spef
+    8edacbe250804c34fb34acc3000d3ec361808013f9435681313fafcc9e1430ac  views_eco2/dgr_top/dgr_top.v
+    7933098ddd5d4d0346054c92ae8cf29c7230f47173fa27b2288c848e70c19bc3  views_eco2/dgr_top/dgr_top_fast.lib
+    58b22ae533789640b60ce8c42113b573fa03da1b86048f649a05c928a4d47836  views_eco2/dgr_top/dgr_top_func.sdc
+    c6496d26cb491bd14addb4910e9cfbe57b2ff823f342ff18839256a3c5a66322  views_eco2/dgr_top/dgr_top_shift.sdc
+    dfb9e592044e0325690c0bed741bddcd1ba115dbdbe8fef896772478e6ca8c2e  views_eco2/dgr_top/dgr_top_slow.lib
+    18afed3746532864c8a0433e18be3c796e856f1df1607b48b1ff8caefa554199  views_eco2/dgr_top/dgr_top_typ.lib
 
 What changed
 ------------
@@ -124,18 +199,24 @@ of commit 29198e7, release 1.4 from the development build):
 Not covered
 -----------
 
-- The clean ``make signoff`` of all eight configurations, with its time,
-  and ``make release-checksums`` after it, did not run (see above); the
-  figures here come from the development build, whose release 1.3 DEF
-  matched its record.
-- ``signoff run --release`` on ``dgr_top_eco2`` did not run.
+- The clean ``make signoff`` of all eight configurations did not finish
+  (section Clean clone): ``dgr_top_spare`` and ``dgr_top_eco2``, and the own checks of
+  every release, are still to run in it. Release 1.4's own checks and
+  figures here come from the development build, whose routed DEF and views
+  (the GDS aside) equal the clean clone's.
+- The release run of ``dgr_top_eco2`` ran in the development build, not in
+  the clean clone; both hold the same routed DEF. The sign-off command
+  takes ``--release`` and ``--record`` only in separate runs.
+- No mutant of the sign-off draw lies in release 1.4's new logic, and no
+  draw aimed at it was run (``verification/mutants.rst``, section
+  Release 1.4).
 - The router re-made three minimum-area patches of the tapped net
   ``_07111_`` (two on M3, one on M5); its wires and vias stayed.
 - The four-state check on a netlist leaves the scan outputs out.
 - The model's tests check its own rules, not an RTL trace.
 - The drop at the w-term table reads 1.38% against release 1.3's recorded
-  1.29%, with the same power; the cause was not traced.
-- CI passed on commit adc5276 in 63.6 minutes, beside the whole sign-off
-  run and a layout build (``function-top-and-flow`` 2,187 s,
-  ``function-tile-eco1-g1120`` 1,617 s, of which ``function-eco2-ci``
-  980 s); an unshared run was not timed.
+  1.29%, with the same power; the cause was not traced. The release run
+  reads 1.38% as well; release 1.3's top was not read again in the same
+  build, since its sign-off run in the clean clone had not run.
+- CI passed on commit 1a62e38 in 44.6 minutes, beside a whole sign-off
+  run of the top; an unshared run was not timed.

@@ -260,4 +260,23 @@ tile abstract are estimates.
      - 0 beyond stock
      - run 1: a neighbour moved and M6/V5 used; run 2: 24 listed nets, masks M1 to M5
      - ``dgr_top_eco2/closure.rst`` (SIGNOFF PASS, development build)
-
+   * - release 1.4, release run
+     - df2799d
+     - whole sign-off with the release bars, development build
+     - +75.8
+     - 0
+     - +8.3
+     - 0
+     - 0 beyond stock
+     - routed DEF equal to the clean clone's
+     - ``release_1_4.rst`` (SIGNOFF PASS, 31 passed)
+   * - release 1.4, clean clone, ``make signoff`` (not finished)
+     - df2799d
+     - GDS and views of five releases, sign-off runs of six of eight configurations
+     - as recorded for each level
+     - 0
+     - as recorded
+     - 0
+     - 0 beyond stock
+     - eight routed DEFs as recorded; release checksums of 1.0 to 1.3 passed
+     - ``release_1_4.rst``, section Clean clone

@@ -23,9 +23,11 @@ with the eleven spare gates and the spare flop that it uses in red (run
 
 Releases 1.0 to 1.3 passed the whole sign-off run (SIGNOFF PASS) at
 every level in one `make signoff`. Release 1.4's configuration
-`dgr_top_eco2` passed its whole sign-off run in the development build;
-the `make signoff` from a clean clone that covers all eight
-configurations has not run yet (`runs/release_1_4.rst`). Nothing is
+`dgr_top_eco2` passed its whole sign-off run and its release run in the
+development build. A `make signoff` from a clean clone rebuilt every
+release's routed DEF as recorded and passed the sign-off runs of
+six configurations (releases 1.0 to 1.2 and release 1.3's tile), but the whole run of eight configurations takes about eight
+hours here and did not finish (`runs/release_1_4.rst`). Nothing is
 listed in `signoff/pending`. The RTL is frozen; release changes stand as
 patches in `eco/` (see the specification, section RTL freeze).
 
@@ -52,7 +54,7 @@ the specification, section Release 1.4.
 | Power, workload at the typical corner | | 165.8 mW | sign-off |
 | Outline, die area | release 1.0's | 310.77 x 304.83 um, 94,732 um2 | `make eco2-top-outline` |
 | Hand-off LEF | equal to release 1.0's | equal (checksum) | `make eco2-views` |
-| Sign-off | SIGNOFF PASS | PASS (development build) | `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | PASS, release run passed (development build) | `runs/signoff.csv` |
 
 ## Earlier releases
 
@@ -133,13 +135,18 @@ patched RTL would add about 12 minutes, so they run in `make signoff`,
 within the whole sign-off run of `signoff/dgr_top_eco1.toml`.
 `make signoff` runs outside CI and prints the steps that failed. It took
 234 minutes on 8 threads for seven configurations (`runs/release_1_3.rst`);
-with release 1.4 it has not run yet.
+with release 1.4's eight it takes about eight hours on this machine, most
+of it in the sign-off DRC of the five tops. A run that was stopped part
+way goes on in the same clone and build folder with
+`make signoff SIGNOFF_STEPS="..."`, listing the steps still to make
+(without `signoff-build`, which empties the build folder).
 
-CI passed (2 passed, 0 failed) on commit adc5276 in 63.6 minutes, on a
-machine shared with a whole sign-off run and a layout build; each of its
-two steps ran about twice as long as alone. Release 1.3's CI took 18.3
-minutes (`runs/release_1_3.rst`, section CI); release 1.4 adds the patched
-copy's bench (980 s here) beside release 1.1's.
+CI passed (2 passed, 0 failed) on commit 1a62e38 in 44.6 minutes, on a
+machine shared with a whole sign-off run of the top (`-j 8`): the first
+step took 1,964 s (the flow's lane; the top's function checks 1,382 s,
+release 1.4's patched bench 924 s), the second 700 s. Release 1.3's CI
+took 18.3 minutes (`runs/release_1_3.rst`, section CI); an unshared run
+of this commit was not timed.
 
 ## Repository
 
