@@ -24,46 +24,52 @@ include $(sort $(wildcard tb/*.mk))
 clean:
 	rm -rf $(BUILD)/*
 
-# Continuous integration (.ci/run makes each step and counts). Each step
-# makes lists of targets side by side, within the machine's 15 cores. The
-# flow's tools take THREADS (8), so the top's function checks beside them take
-# 7 threads. A top bench's build is one large compile on one core for most
-# of its time, so release 1.4's patched copy builds its bench in the first
-# step, beside the other two lanes, and release 1.1's in the second.
-FLOW_CHECKS := g1120-limits counter-read g1120-xcheck eco2-xcheck eco2-counter-read status-flag-edge tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth top-floorplan-check \
-	g1120-tile-check g1120-tile-equiv g1120-tile-early g1120-top-early-synth \
-	spare-fixes spare-tile-check spare-check-tile-placed spare-tile-equiv spare-tile-early spare-top-early-synth
-CHECK_STEPS := function-top-and-flow function-tile-eco1-g1120
+# Continuous integration (.ci/run makes each step and counts). One step
+# makes lists of targets side by side. A top bench's build is one large
+# compile on one core for most of its time, so each bench's sign-off run
+# has a lane of its own from the start, and the top's function checks, the
+# longest, set the step's time. The flow's checks follow two syntheses that
+# all of them read, then split into three lanes: release 1.0's tile and
+# top with every simulator run (the simulator's cache is shared), the
+# grade's tile and tops, and the spare tile.
+FLOW_CHECKS_START := $(BUILD)/dgr_tile/outline.mk $(BUILD)/synth/dgr_tile_g1120/dgr_tile_g1120.v
+FLOW_CHECKS_TOP := test g1120-limits counter-read g1120-xcheck eco2-xcheck eco2-counter-read status-flag-edge \
+	tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth top-floorplan-check
+FLOW_CHECKS_GRADE := g1120-tile-check g1120-tile-equiv g1120-tile-early g1120-top-early-synth spare-top-early-synth
+FLOW_CHECKS_SPARE := spare-fixes spare-tile-check spare-check-tile-placed spare-tile-equiv spare-tile-early
+CHECK_STEPS := function-and-flow
 CI_LOGS := $(BUILD)/ci
 
-.PHONY: check check-steps function-tile function-top top-early-synth $(CHECK_STEPS)
+.PHONY: check check-steps function-tile function-top top-early-synth flow-checks $(CHECK_STEPS)
 check: $(CHECK_STEPS)
 
 check-steps:
 	@echo $(CHECK_STEPS)
 
-function-top-and-flow: export FUNCTION_THREADS := 7
-function-top-and-flow:
-	$(call ci_lanes,function-top,test $(FLOW_CHECKS),model-test-eco2 function-eco2-ci)
+function-and-flow: export FUNCTION_THREADS := 7
+function-and-flow:
+	$(call ci_lanes,,function-top,model-test-eco2 function-eco2-ci g1120-tile-function g1120-top-function spare-tile-function spare-top-function,\
+	  function-tile model-test-eco1 function-eco1-ci,flow-checks)
 
-function-tile-eco1-g1120:
-	$(call ci_lanes,function-tile g1120-tile-function g1120-top-function spare-tile-function spare-top-function model-test-eco1,function-eco1-ci)
+flow-checks:
+	$(call ci_lanes,$(FLOW_CHECKS_START),$(FLOW_CHECKS_TOP),$(FLOW_CHECKS_GRADE),$(FLOW_CHECKS_SPARE))
 
-# Two or three lists of targets side by side, each in its order, and every target made
-# whatever failed before it. Each target writes to a log of its own in
-# $(CI_LOGS), and the step prints a line for each target, then the end of
+# $(1) made first, in its order, then up to four lists of targets side by
+# side, each in its order. Every target is made whatever failed before it.
+# Each target writes to a log of its own in $(CI_LOGS) (a file under its
+# base name), and the step prints a line for each target, then the end of
 # each failed target's log.
 define ci_lanes
 	@mkdir -p $(CI_LOGS) && rm -f $(CI_LOGS)/$@.failed
-	@for lane in "$(1)" "$(2)" "$(3)"; do \
-	  for target in $$lane; do \
-	    start=$$SECONDS; \
-	    if $(MAKE) --no-print-directory $$target > $(CI_LOGS)/$$target.log 2>&1; then \
-	      echo "PASS $$target ($$((SECONDS - start)) s)"; \
-	    else \
-	      echo "FAIL $$target ($$((SECONDS - start)) s)"; echo $$target >> $(CI_LOGS)/$@.failed; \
-	    fi; \
-	  done & \
+	@run() { local target=$$1 log=$(CI_LOGS)/$$(basename $$1).log start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
+	    echo "PASS $$(basename $$target) ($$((SECONDS - start)) s)"; \
+	  else \
+	    echo "FAIL $$(basename $$target) ($$((SECONDS - start)) s)"; echo $$(basename $$target) >> $(CI_LOGS)/$@.failed; \
+	  fi; }; \
+	for target in $(1); do run $$target; done; \
+	for lane in "$(2)" "$(3)" "$(4)" "$(5)"; do \
+	  for target in $$lane; do run $$target; done & \
 	done; wait
 	@! test -s $(CI_LOGS)/$@.failed || { \
 	  for target in $$(cat $(CI_LOGS)/$@.failed); do echo "last lines of $(CI_LOGS)/$$target.log:"; tail -n 20 $(CI_LOGS)/$$target.log; done; \

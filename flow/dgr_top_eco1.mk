@@ -9,8 +9,8 @@ ECO1_PATCHES := $(sort $(wildcard eco/output_stalls_*.patch))
 ECO1_COPIED := rtl tb tests designs model
 
 # The copy is made afresh in a scratch folder of its own (so that targets
-# made side by side can each make it) and synchronized by content, so
-# that unchanged files keep their dates. Paths in the copy's design
+# made side by side can each make it) and synchronized by content under
+# a lock, so that unchanged files keep their dates. Paths in the copy's design
 # description are rewritten to point into the copy.
 ECO1_REWRITE = import json, os, sys; \
 	path, prefix = sys.argv[1:]; design = json.load(open(path)); \
@@ -28,7 +28,7 @@ eco1-sources:
 	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $$new < $$patch || exit 1; done && \
 	! find $$new -name '*.rej' -o -name '*.orig' | grep . && \
 	$(PYTHON) -c '$(ECO1_REWRITE)' $$new/designs/dgr_top.json $(ECO1_SRC_REL) && \
-	mkdir -p $(ECO1_SRC) && rsync -rc --delete $$new/ $(ECO1_SRC)/ && rm -rf $$new
+	mkdir -p $(ECO1_SRC) && flock $(ECO1_BUILD)/src.lock rsync -rc --delete $$new/ $(ECO1_SRC)/ && rm -rf $$new
 
 # bench, lock, mutants and coverage of the patched copy
 .PHONY: function-eco1

@@ -10,15 +10,16 @@ ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/status_flag_*.patch))
 ECO2_SYNTH := $(BUILD)/synth/$(ECO2)
 
 # The copy is synchronized by content, so that unchanged files keep their
-# dates. Each call patches in a folder of its own, so that targets made side
-# by side (CI's lanes) can each make the copy. The design description designs/dgr_top_eco2.json names its files.
+# dates. Each call patches in a folder of its own and synchronizes under a
+# lock, so that targets made side by side (CI's lanes) can each make the
+# copy. The design description designs/dgr_top_eco2.json names its files.
 .PHONY: eco2-sources
 eco2-sources:
 	mkdir -p $(ECO2_BUILD) && new=$$(mktemp -d $(ECO2_BUILD)/src.new.XXXXXX) && \
 	cp -r rtl tb tests model designs verif $$new/ && \
 	for patch in $(ECO2_PATCHES); do patch -s -p1 -d $$new < $$patch || exit 1; done && \
 	! find $$new -name '*.rej' -o -name '*.orig' | grep . && \
-	mkdir -p $(ECO2_SRC) && rsync -rc --delete $$new/ $(ECO2_SRC)/ && rm -rf $$new
+	mkdir -p $(ECO2_SRC) && flock $(ECO2_BUILD)/src.lock rsync -rc --delete $$new/ $(ECO2_SRC)/ && rm -rf $$new
 
 # the patched copy synthesized with the grade's settings: sign-off's
 # files.synth, which equivalence compares with the ECO's netlist

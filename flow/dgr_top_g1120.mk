@@ -7,17 +7,17 @@ GTOP_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard grade/*.patch))
 GTILE_VIEWS := $(GTILE_BUILD)/views
 
 # The copy is synchronized by content, so that unchanged files keep their
-# dates. The design description designs/dgr_top_g1120.json names the files
+# dates. Each call patches in a folder of its own and synchronizes under a
+# lock, so that targets made side by side (CI's lanes) can each make the
+# copy. The design description designs/dgr_top_g1120.json names the files
 # of this copy.
 .PHONY: g1120-sources
 g1120-sources:
-	rm -rf $(GTOP_BUILD)/src.new && mkdir -p $(GTOP_BUILD)/src.new
-	cp -r rtl tb tests model designs $(GTOP_BUILD)/src.new/
-	for patch in $(GTOP_PATCHES); do patch -s -p1 -d $(GTOP_BUILD)/src.new < $$patch || exit 1; done
-	! find $(GTOP_BUILD)/src.new -name '*.rej' -o -name '*.orig' | grep .
-	mkdir -p $(GTOP_SRC)
-	rsync -rc --delete $(GTOP_BUILD)/src.new/ $(GTOP_SRC)/
-	rm -rf $(GTOP_BUILD)/src.new
+	mkdir -p $(GTOP_BUILD) && new=$$(mktemp -d $(GTOP_BUILD)/src.new.XXXXXX) && \
+	cp -r rtl tb tests model designs $$new/ && \
+	for patch in $(GTOP_PATCHES); do patch -s -p1 -d $$new < $$patch || exit 1; done && \
+	! find $$new -name '*.rej' -o -name '*.orig' | grep . && \
+	mkdir -p $(GTOP_SRC) && flock $(GTOP_BUILD)/src.lock rsync -rc --delete $$new/ $(GTOP_SRC)/ && rm -rf $$new
 
 dgr_top_g1120_MACRO_SLOW_LIBS := $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram_256x64.lib $(GTILE_VIEWS)/dgr_tile_slow.lib
 $(eval $(call synth_rules,$(GTOP),$(GTOP),))
