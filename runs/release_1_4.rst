@@ -218,5 +218,6 @@ Not covered
   1.29%, with the same power; the cause was not traced. The release run
   reads 1.38% as well; release 1.3's top was not read again in the same
   build, since its sign-off run in the clean clone had not run.
-- CI passed on commit 1a62e38 in 44.6 minutes, beside a whole sign-off
-  run of the top; an unshared run was not timed.
+- CI passed on commit 4e2060a in 20.2 minutes, in one step of four
+  lanes, beside a sign-off run of the top (44.6 minutes in two steps on
+  commit 1a62e38, also shared); an unshared run was not timed.

@@ -124,12 +124,17 @@ The project's own checks, each on its release's databases or sources:
 | `make test` | model tests, both benches on the RTL, the top bench at CHANNELS 2, 4 and 6 |
 | `make check` | what CI runs: `make test`, sign-off's lock, design, bench, mutant and coverage checks of both levels, the lock, design and bench checks of release 1.1's patched copy, the lock and design checks of both levels of releases 1.2 and 1.3, the lock, design and bench checks of release 1.4's patched copy with its four-state, counter-read and flag-edge checks, the model tests of both patched copies, the tiles of releases 1.0, 1.2 and 1.3 through placement with their floorplan, scan and SLVT checks and the spare check, equivalence of each placed tile to the RTL, early sign-off of both levels of releases 1.0, 1.2 and 1.3, the timing of the planned spare fixes, and the top's floorplan check |
 
-CI runs `.ci/run`, which installs what it needs and runs the two steps of
-`make check` with a log per target in `build/ci`. The first step runs three
-lanes side by side (the top's function checks, the flow's checks, and
-release 1.4's model tests and patched bench), the second two (the tile's
-function checks with the lock and design checks of releases 1.2 and 1.3, and release 1.1's
-patched bench). For release 1.1's
+CI runs `.ci/run`, which installs what it needs and runs the one step of
+`make check`, `function-and-flow`, with a log per target in `build/ci`.
+The step runs four lanes side by side: the top's function checks; release
+1.4's model tests and patched bench, then the lock and design checks of
+releases 1.2 and 1.3; the tile's function checks, release 1.1's model
+tests and patched bench; and the flow's checks (`flow-checks`, whose
+per-target lines are in `build/ci/flow-checks.log`). The flow's checks
+synthesize release 1.0's and the grade's tile first, since all of them
+read those netlists, then run three lanes: release 1.0's tile and top
+with every simulator run, the grade's tile and tops, and the spare tile.
+For release 1.1's
 patched copy CI runs only the lock, design and bench checks. The mutant and coverage checks of the
 patched RTL would add about 12 minutes, so they run in `make signoff`,
 within the whole sign-off run of `signoff/dgr_top_eco1.toml`.
@@ -141,12 +146,12 @@ way goes on in the same clone and build folder with
 `make signoff SIGNOFF_STEPS="..."`, listing the steps still to make
 (without `signoff-build`, which empties the build folder).
 
-CI passed (2 passed, 0 failed) on commit 1a62e38 in 44.6 minutes, on a
-machine shared with a whole sign-off run of the top (`-j 8`): the first
-step took 1,964 s (the flow's lane; the top's function checks 1,382 s,
-release 1.4's patched bench 924 s), the second 700 s. Release 1.3's CI
-took 18.3 minutes (`runs/release_1_3.rst`, section CI); an unshared run
-of this commit was not timed.
+CI passed (1 passed, 0 failed) on commit 4e2060a in 20.2 minutes
+(1,213 s), on a machine shared with a sign-off run of the top (`-j 8`):
+the top's function checks took 1,193 s, release 1.4's patched bench
+826 s, the tile's function checks 488 s and release 1.1's patched bench
+511 s, and the flow's checks 921 s. The same checks in two steps had
+taken 44.6 minutes on commit 1a62e38, also beside a top's sign-off run.
 
 ## Repository
 
