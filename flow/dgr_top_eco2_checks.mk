@@ -86,7 +86,9 @@ eco2-views-compare:
 
 # sign-off of the ECO's database
 .PHONY: signoff-eco2
-signoff-eco2:
+# The patched copy and its synthesis (files.synth) are inputs of the run
+# and are made first; a clean build has neither before this step.
+signoff-eco2: eco2-synth
 	signoff run signoff/$(ECO2).toml -j $(THREADS) --record --out $(ECO2_SIGNOFF_RUN)
 
 # the strip around the used spares, with them marked
