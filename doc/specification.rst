@@ -1741,6 +1741,9 @@ resized or moved. The figures come from the runs recorded in
 ``runs/dgr_top_eco2/closure.rst`` and ``runs/release_1_4.rst``. The
 release run of ``dgr_top_eco2`` passed in the development build. A
 ``make signoff`` from a clean clone rebuilt the routed DEFs of releases
-1.0 to 1.4 as recorded and passed the sign-off runs of six configurations (releases 1.0 to 1.2 and release 1.3's tile); the
-rest of that run, which takes about eight hours in all, did not run, as
-the record lists.
+1.0 to 1.4 as recorded and passed the sign-off runs of all eight
+configurations and every own check. It ran in three parts; its first
+sign-off run of ``dgr_top_eco2`` failed because nothing before it made
+the patched copy and its synthesis in a clean build, and it passed once
+that prerequisite was added (``runs/release_1_4.rst``, section Clean
+clone).

@@ -56,16 +56,40 @@ passed: 16 of 16 files of release 1.0, 8 of 8 of release 1.1, 5 routed
 DEFs and 16 views of release 1.2, and 7 routed DEFs and 16 views of
 release 1.3, each as recorded.
 
-The whole run does not fit one working session on this machine. Its
-builds, with the tiles' checks and reports, took 78 minutes (beside the
-release run above); the sign-off runs took 22 minutes for ``dgr_tile``
-(beside the release run), 58 for ``dgr_top``, 63 for ``dgr_top_eco1``
-(beside a CI run), 16 for ``dgr_tile_g1120``, 56 for
-``dgr_top_g1120`` and 19 for ``dgr_tile_spare``. The DRC deck on 199 of the top's 992 windows, about
-three minutes of one core a window, is most of a top's run. Five tops,
-three tiles and the own checks come to about eight hours.
+The whole run does not fit one working session on this machine, so it
+ran in three parts in the same clone and build folder, each a
+``make signoff THREADS=8`` with an empty home folder:
 
-The run gave, in order::
+1. From the start (commit df2799d): the builds, with the tiles' checks and
+   reports, took 78 minutes (beside the release run above); the sign-off
+   runs took 22 minutes for ``dgr_tile`` (beside the release run), 58 for
+   ``dgr_top``, 63 for ``dgr_top_eco1`` (beside a CI run), 16 for
+   ``dgr_tile_g1120``, 56 for ``dgr_top_g1120`` and 19 for
+   ``dgr_tile_spare``. It was stopped at the start of
+   ``signoff-spare-top`` to end the session between runs (320 minutes).
+2. The 71 steps from ``signoff-spare-top`` on (commit df2799d, with
+   ``SIGNOFF_STEPS`` listing them), 200 minutes: the sign-off run of
+   ``dgr_top_spare`` (87 minutes, beside a CI run) passed, and every own
+   check of the five releases passed but two. ``signoff-eco2`` failed
+   its ``design``, ``bench``, ``equiv`` and ten more checks because the
+   patched copy and its synthesis (``files.synth``) did not exist yet: in
+   a clean build nothing before that step made them, and the development
+   build had them from earlier work. ``eco2-ir-columns`` failed on the
+   missing ``ir`` folder of that run. That failed run with ``--record``
+   dropped three of release 1.4's rows from the clone's
+   ``runs/signoff.csv``; the clone's copy was restored before part 3.
+3. Commit 3b6d079 makes the patched copy and its synthesis before
+   ``signoff-eco2``. The clone was moved to it (its other changes since
+   df2799d are to CI, the records and the way the patched copies are
+   made, with the same content) and ``signoff-eco2``,
+   ``eco2-ir-columns`` and ``release-checksums`` were made again
+   (76 minutes for the sign-off run).
+
+The DRC deck on 199 of the top's 992 windows, about three minutes of one
+core a window, is most of a top's run. In all the clean run took about
+597 minutes of wall time, part of it beside other runs.
+
+The sign-off runs gave, in order::
 
     SIGNOFF PASS dgr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dgr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -73,16 +97,23 @@ The run gave, in order::
     SIGNOFF PASS dgr_tile_g1120: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dgr_top_g1120: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS dgr_tile_spare: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dgr_top_spare: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL dgr_top_eco2 (not signed off): 17 passed; failed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, macros, power, ir, levels, goals; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS dgr_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-It was stopped at the start of ``signoff-spare-top``, to end the session
-between runs. Its sign-off runs were made with ``--record`` and left
-``runs/signoff.csv`` unchanged. The
-steps still to make are that one and every step after it in
-``SIGNOFF_STEPS``: the sign-off runs of ``dgr_top_spare`` and ``dgr_top_eco2``
-and every own check
-of the five releases. They can be made in the same clone and build
-folder with ``make signoff SIGNOFF_STEPS="..."`` (without
-``signoff-build``, which empties the build folder).
+The last line is part 3's run. Every sign-off run was made with
+``--record``; apart from the failed run above, they left
+``runs/signoff.csv`` unchanged. ``make release-checksums`` passed in part
+2 for releases 1.0 to 1.3 (16 of 16 files of release 1.0, 8 of 8 of
+release 1.1, 5 routed DEFs and 16 views of release 1.2, 7 routed DEFs and
+16 views of release 1.3) and in part 3 with release 1.4's DEF and views
+as well.
+
+The drop at the SRAMs of release 1.3's top in this build
+(``spare-ir-columns``) is 1.38% at the w-term table, the same as release
+1.4's, on the routed DEF that release 1.3's record lists. Release 1.3's
+record reads 1.29% there; that figure is not reproduced by its own
+routed DEF in this sign-off version, and its run is not at hand.
 
 Release 1.4's routed DEF, from the clean clone::
 
@@ -189,8 +220,8 @@ of commit 29198e7, release 1.4 from the development build):
      - 165.8 mW
      - 165.8 mW
    * - drop at the SRAMs
-     - 1.29%
-     - 1.38% (not traced)
+     - 1.29% (1.38% on the same DEF in the clean clone's run)
+     - 1.38%
    * - Liberty of the top, largest moves
      -
      - ``out_ready`` hold +26.8 ps, clk to ``out_valid`` +10.8 ps (slow),
@@ -199,11 +230,11 @@ of commit 29198e7, release 1.4 from the development build):
 Not covered
 -----------
 
-- The clean ``make signoff`` of all eight configurations did not finish
-  (section Clean clone): ``dgr_top_spare`` and ``dgr_top_eco2``, and the own checks of
-  every release, are still to run in it. Release 1.4's own checks and
-  figures here come from the development build, whose routed DEF and views
-  (the GDS aside) equal the clean clone's.
+- The clean ``make signoff`` ran in three parts over two working
+  sessions, and its last part ran at a later commit, which adds the
+  missing prerequisite of ``signoff-eco2`` (section Clean clone). Release
+  1.4's figures here come from the development build, whose routed DEF
+  and views (the GDS aside) equal the clean clone's.
 - The release run of ``dgr_top_eco2`` ran in the development build, not in
   the clean clone; both hold the same routed DEF. The sign-off command
   takes ``--release`` and ``--record`` only in separate runs.
@@ -215,9 +246,9 @@ Not covered
 - The four-state check on a netlist leaves the scan outputs out.
 - The model's tests check its own rules, not an RTL trace.
 - The drop at the w-term table reads 1.38% against release 1.3's recorded
-  1.29%, with the same power; the cause was not traced. The release run
-  reads 1.38% as well; release 1.3's top was not read again in the same
-  build, since its sign-off run in the clean clone had not run.
+  1.29%. Release 1.3's own routed DEF reads 1.38% in the clean clone's
+  sign-off run, so the change did not move it; why release 1.3's record
+  reads 1.29% was not traced.
 - CI passed on commit 4e2060a in 20.2 minutes, in one step of four
   lanes, beside a sign-off run of the top (44.6 minutes in two steps on
   commit 1a62e38, also shared); an unshared run was not timed.

@@ -270,13 +270,13 @@ tile abstract are estimates.
      - 0 beyond stock
      - routed DEF equal to the clean clone's
      - ``release_1_4.rst`` (SIGNOFF PASS, 31 passed)
-   * - release 1.4, clean clone, ``make signoff`` (not finished)
-     - df2799d
-     - GDS and views of five releases, sign-off runs of six of eight configurations
+   * - release 1.4, clean clone, ``make signoff``, in three parts
+     - df2799d, 3b6d079
+     - GDS and views of five releases, sign-off runs of all eight configurations (``dgr_top_eco2`` failed first on a missing prerequisite, passed at 3b6d079), every own check
      - as recorded for each level
      - 0
      - as recorded
      - 0
      - 0 beyond stock
-     - eight routed DEFs as recorded; release checksums of 1.0 to 1.3 passed
+     - eight routed DEFs as recorded; release checksums of 1.0 to 1.4 passed
      - ``release_1_4.rst``, section Clean clone

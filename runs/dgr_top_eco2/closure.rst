@@ -129,8 +129,10 @@ On the ECO's database in the development build, each passing:
      - passed; 310.77 x 304.83 um; SLVT 5.71%
    * - drop at the SRAMs (``make eco2-ir-columns``)
      - 1.38% at the w-term table, limit 2%; release 1.3's record reads
-       1.29% there and 1.38% for the top, with the same power. The
-       difference was not traced.
+       1.29% there and 1.38% for the top, with the same power; release
+       1.3's DEF reads 1.38% there in the clean clone's run
+       (``release_1_4.rst``, section Clean clone). Why its record reads
+       1.29% was not traced.
    * - scan shift (``make eco2-scan-shift``)
      - every chain, chain 8 with the used flop in place, no bit wrong
    * - patched bench on the netlist (``make eco2-bench-netlist``)

@@ -186,7 +186,8 @@ the development build's (same routed DEF):
      - worst port +205.2 ps setup and +84.6 ps hold slow, +536.5 ps and
        +35.4 ps fast
    * - drop at the SRAMs
-     - 1.29% at the w-term table, limit 2%
+     - 1.29% at the w-term table, limit 2% (the same DEF reads 1.38% in
+       release 1.4's clean ``make signoff``, ``release_1_4.rst``)
    * - channels, SLVT, outline, floorplan
      - 11.976 um; top 5.71%, tile 9.39%; 310.77 x 304.83 um; macro
        slots, pin edges and supply layers as release 1.0's

@@ -25,9 +25,11 @@ Releases 1.0 to 1.3 passed the whole sign-off run (SIGNOFF PASS) at
 every level in one `make signoff`. Release 1.4's configuration
 `dgr_top_eco2` passed its whole sign-off run and its release run in the
 development build. A `make signoff` from a clean clone rebuilt every
-release's routed DEF as recorded and passed the sign-off runs of
-six configurations (releases 1.0 to 1.2 and release 1.3's tile), but the whole run of eight configurations takes about eight
-hours here and did not finish (`runs/release_1_4.rst`). Nothing is
+release's routed DEF as recorded and passed the sign-off runs of all
+eight configurations and every own check, in three parts over about
+10 hours; its first try of `dgr_top_eco2` failed on a missing
+prerequisite, which was then added, and that step was made again
+(`runs/release_1_4.rst`, section Clean clone). Nothing is
 listed in `signoff/pending`. The RTL is frozen; release changes stand as
 patches in `eco/` (see the specification, section RTL freeze).
 
@@ -140,8 +142,8 @@ patched RTL would add about 12 minutes, so they run in `make signoff`,
 within the whole sign-off run of `signoff/dgr_top_eco1.toml`.
 `make signoff` runs outside CI and prints the steps that failed. It took
 234 minutes on 8 threads for seven configurations (`runs/release_1_3.rst`);
-with release 1.4's eight it takes about eight hours on this machine, most
-of it in the sign-off DRC of the five tops. A run that was stopped part
+with release 1.4's eight it took about 10 hours on this machine, in
+three parts, most of it in the sign-off DRC of the five tops. A run that was stopped part
 way goes on in the same clone and build folder with
 `make signoff SIGNOFF_STEPS="..."`, listing the steps still to make
 (without `signoff-build`, which empties the build folder).
