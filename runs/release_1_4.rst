@@ -56,8 +56,8 @@ passed: 16 of 16 files of release 1.0, 8 of 8 of release 1.1, 5 routed
 DEFs and 16 views of release 1.2, and 7 routed DEFs and 16 views of
 release 1.3, each as recorded.
 
-The whole run does not fit one working session on this machine, so it
-ran in three parts in the same clone and build folder, each a
+The whole run takes longer than one working day's window for runs on
+this machine, so it ran in three parts in the same clone and build folder, each a
 ``make signoff THREADS=8`` with an empty home folder:
 
 1. From the start (commit df2799d): the builds, with the tiles' checks and
@@ -66,7 +66,7 @@ ran in three parts in the same clone and build folder, each a
    ``dgr_top``, 63 for ``dgr_top_eco1`` (beside a CI run), 16 for
    ``dgr_tile_g1120``, 56 for ``dgr_top_g1120`` and 19 for
    ``dgr_tile_spare``. It was stopped at the start of
-   ``signoff-spare-top`` to end the session between runs (320 minutes).
+   ``signoff-spare-top``, between runs (320 minutes).
 2. The 71 steps from ``signoff-spare-top`` on (commit df2799d, with
    ``SIGNOFF_STEPS`` listing them), 200 minutes: the sign-off run of
    ``dgr_top_spare`` (87 minutes, beside a CI run) passed, and every own
@@ -230,8 +230,7 @@ of commit 29198e7, release 1.4 from the development build):
 Not covered
 -----------
 
-- The clean ``make signoff`` ran in three parts over two working
-  sessions, and its last part ran at a later commit, which adds the
+- The clean ``make signoff`` ran in three parts, and its last part ran at a later commit, which adds the
   missing prerequisite of ``signoff-eco2`` (section Clean clone). Release
   1.4's figures here come from the development build, whose routed DEF
   and views (the GDS aside) equal the clean clone's.
