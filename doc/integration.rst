@@ -98,9 +98,12 @@ Clocks
 ------
 
 ``clk`` runs at 943 ps and ``cfg_clk`` at 5 ns, asynchronous to each
-other. The insertion delay from the ``clk`` pin to any flop is held to
-595 ps at both corners so that the preparation partition and the output
-consumer can balance to it. Each tile contributes its own tree.
+other. The period of ``cfg_clk`` must be at least four ``clk`` periods
+(the rated clocks give 5.3, or 5.6 with the 893 ps grade). Compute traffic does not
+need ``cfg_clk``. It may stop while no register access is in flight, or
+never start. The insertion delay from the ``clk`` pin to any flop is held
+to 595 ps at both corners so that the preparation partition and the
+output consumer can balance to it. Each tile contributes its own tree.
 
 .. list-table:: Tile insertion delay (tile alone, routed)
    :header-rows: 1
@@ -531,14 +534,18 @@ Resets and test
 ---------------
 
 ``rst_n`` and ``cfg_rst_n`` may be asserted asynchronously and must be
-released while their clock runs. Each acts on its own domain alone. From
-the assertion of a reset until its synchronizer releases it, ``in_ready``,
-``out_valid`` or ``cfg_ack`` of that domain stays low, so no transfer is
-offered or taken. For test, ``scan_mode`` bypasses both reset
-synchronizers, so the tester controls reset, and ``scan_en`` selects
-shift and opens every clock gate. Shift runs at 100 MHz on both clocks. Ten chains leave the
-macro: chains 0 to 7 run through two tiles each, chain 8 holds the top's
-``clk`` flops and chain 9 its ``cfg_clk`` flops.
+released while their clock runs. Each acts on its own domain alone. The
+ports of a domain stay live until it enters reset at the second rising
+edge of its clock after the reset port falls, so at those two edges a word
+can still be taken or offered, and the ``cfg_ack`` of an access in flight
+still given. From then until the fourth rising edge after the port rises,
+``in_ready``, ``out_valid`` or ``cfg_ack`` of that domain stays low
+(interface specification, section Resets). For test, ``scan_mode``
+bypasses both reset synchronizers, so the tester controls reset, and
+``scan_en`` selects shift and opens every clock gate. Shift runs at
+100 MHz on both clocks. Ten chains leave the macro: chains 0 to 7 run
+through two tiles each, chain 8 holds the top's ``clk`` flops and chain 9
+its ``cfg_clk`` flops.
 
 Release 1.1
 -----------

@@ -2,11 +2,14 @@ Interface
 =========
 
 Conger-DGR has one compute clock (``clk``) and one configuration clock
-(``cfg_clk``). Every port other than the clocks, the resets and the scan
-ports is synchronous to one of them. All data ports are registered on the
-block side. A transfer on a valid/ready link takes place at a rising edge
-of ``clk`` at which both valid and ready are high. Once valid is high, it
-and the word stay unchanged until the transfer.
+(``cfg_clk``). The period of ``cfg_clk`` must be at least four ``clk``
+periods. Compute traffic does not need ``cfg_clk``. It may stop while no
+register access is in flight, or never start. Every port other than the
+clocks, the resets and the scan ports is synchronous to one of them. All
+data ports are registered on the block side. A transfer on a valid/ready
+link takes place at a rising edge of ``clk`` at which both valid and
+ready are high. Once valid is high, it and the word stay unchanged until
+the transfer.
 
 Ports
 -----
@@ -202,10 +205,11 @@ link or give wrong results, and no error is reported.
 
 1. The sixteen coefficient words of a slot (one per tile) come before the
    pass command that uses them.
-2. The first pass command of a subgrid has ``new_subgrid`` set and comes,
-   with its coefficient words, before the subgrid's first pixel word.
-   Later passes on the same subgrid may come before or after its pixels,
-   but before the next subgrid's flagged command.
+2. Every subgrid has at least one pass. The first pass command of a
+   subgrid has ``new_subgrid`` set and comes, with its coefficient words,
+   before the subgrid's first pixel word. Later passes on the same
+   subgrid may come before or after its pixels, but before the next
+   subgrid's flagged command.
 3. A slot that a subgrid's pass uses may be given new coefficients only
    after that subgrid's last pixel word. Coefficient words for a slot that
    is still queued or running wait in the skid buffer, so a stream that
@@ -237,8 +241,13 @@ A request is presented by raising ``cfg_req`` with ``cfg_write``,
 cycle in which ``cfg_ack`` is high, which completes the access. If
 ``cfg_req`` is still high in the next cycle, that cycle starts a new
 access. Accesses to every register cross into the compute domain by a
-request/acknowledge handshake, so an access takes about ten ``cfg_clk``
-cycles.
+request/acknowledge handshake. The port raises its request at the first
+rising edge of ``cfg_clk`` at which ``cfg_req`` is high, the port is idle
+and the acknowledge, seen through its synchronizer, is low. At the rated
+clocks ``cfg_ack`` rises at the third ``cfg_clk`` edge after that one, or
+up to one edge later for a ``WTERM`` access. The port sees the
+acknowledge low at the second edge after ``cfg_ack`` falls and is idle
+from that edge on. Back to back, an access takes about seven cycles.
 
 .. list-table:: Register map (word addresses)
    :header-rows: 1
@@ -261,7 +270,8 @@ cycles.
      - RO
      - ``[0]`` idle, ``[1]`` subgrid frame open, ``[2]`` resynchronizing
        after a compute reset, ``[3]`` output stalled (new in release 1.4),
-       ``[12:8]`` passes queued or running (0 to 16), ``[31:28]`` metal
+       ``[12:8]`` passes queued or running (0 to 16, a pass leaves the count
+       when its last pixel is sent), ``[31:28]`` metal
        revision (new in release 1.4); other bits read 0
    * - ``0x003``
      - ``DROPPED_PIXELS``
@@ -346,24 +356,25 @@ one at which the first stage of the request synchronizer
        counter's value, which it holds until the access completes, and the
        acknowledge rises. Events from this edge on are not in the read.
 
-The port raises its request at the first rising edge of ``cfg_clk`` at
-which ``cfg_req`` is high, the port is idle and the acknowledge, seen
-through its synchronizer, is low. After an access the port is idle from
-the edge at which it sees that access's acknowledge low. Edge 1 is the
-first rising ``clk`` edge after it, or the next one if the first stage
+Edge 1 is the first rising ``clk`` edge after the ``cfg_clk`` edge at
+which the port raises its request, or the next one if the first stage
 resolves late, so from the ports alone the sampled edge is known only to
 within one ``clk`` cycle. In RTL simulation edge 1 is the first rising ``clk`` edge strictly
 after that ``cfg_clk`` edge.
 
-The access completes with ``cfg_error`` set, and changes nothing, in these
-cases:
+The access completes with ``cfg_error``, changes nothing, and a read
+returns 0, in these cases:
 
-- a write to a read-only register, or any access to an unmapped address
-  (a read then returns 0),
+- a write to a read-only register, or any access to an unmapped address,
 - an access to ``WTERM`` while ``STATUS[0]`` is 0,
-- an access while the compute domain is in reset, or when a compute reset
-  arrives before the access has completed in the compute domain (a read
-  then returns 0).
+- an access for which the compute domain is in reset at edge 3, or at a
+  later edge before it answers the access.
+
+The compute domain answers an access at edge 3, except a ``WTERM`` access
+while ``STATUS[0]`` is 1. It answers such a read at edge 5 with the word
+that it has read, and such a write at edge 6 when it writes the word
+back. A compute reset at any other edge, also one between the answer and
+``cfg_ack``, leaves the outcome of the access unchanged.
 
 A ``WTERM`` write changes only its own half of the 64-bit table word (the
 compute domain reads, merges and writes back).
@@ -403,7 +414,8 @@ Conflicts
        starts while an access that has reached the compute domain is in
        progress.
    * - Register access during a compute reset
-     - Completes with ``cfg_error``; nothing changes.
+     - Refused with ``cfg_error`` or completed normally, by the edges given
+       in section Register port.
    * - ``CONTROL`` write while passes are queued
      - Passes already queued keep the shift they took. A command
        transferred after the write's ``cfg_ack`` takes the new shift, one
@@ -421,8 +433,10 @@ Each reset is asserted asynchronously, then registered twice in its own
 domain after its synchronizer, so the logic and the port gates enter reset
 on a clock edge. The domain enters reset at the second rising edge of its
 clock after its reset port falls, and leaves it at the fourth rising edge
-after the port rises. ``in_ready``, ``out_valid`` and ``cfg_ack`` are low
-while their domain is in reset.
+after the port rises. It is in reset at the edges from the third after the
+fall to the fourth after the rise. ``in_ready``, ``out_valid`` and
+``cfg_ack`` are low while their domain is in reset, so no word is
+transferred and no access completes at those edges.
 
 Compute reset alone (``rst_n``):
 
@@ -438,8 +452,10 @@ Compute reset alone (``rst_n``):
   ``new_subgrid`` set and whose slot has received a coefficient word for
   each of the sixteen tiles since the reset. That command is queued, and
   the resynchronization ends. The next first-pixel word then opens a
-  frame.
-- A register access in flight completes with ``cfg_error``.
+  frame. A pixel word that arrives while no frame is open is dropped and
+  counted in ``DROPPED_PIXELS``.
+- A register access in flight is refused or completes, by the edges given
+  in section Register port.
 
 Configuration reset alone (``cfg_rst_n``):
 
