@@ -106,3 +106,6 @@ endef
 
 # release 1.4: the router's layer range for the ECO's listed nets
 ECO2_ROUTE_HOOK := tools/eco_route_layers.tcl
+
+# release 1.5: the router's layer range for the ECO's listed nets
+ECO3_ROUTE_HOOK := tools/eco3_route_layers.tcl
