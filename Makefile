@@ -4,7 +4,7 @@
 #   make place      both levels through placement
 #   make signoff    every level from a clean checkout to GDS, the ECO of release 1.1,
 #                   the speed grade of release 1.2, the spare base of release 1.3 and
-#                   the metal-only ECO of release 1.4 included, then sign-off
+#                   the metal-only ECOs of releases 1.4 and 1.5 included, then sign-off
 #   make views      hand-off views of the routed macro
 
 SHELL := /bin/bash
@@ -34,6 +34,7 @@ clean:
 # grade's tile and tops, and the spare tile.
 FLOW_CHECKS_START := $(BUILD)/dgr_tile/outline.mk $(BUILD)/synth/dgr_tile_g1120/dgr_tile_g1120.v
 FLOW_CHECKS_TOP := test g1120-limits counter-read g1120-xcheck eco2-xcheck eco2-counter-read status-flag-edge \
+	eco3-xcheck eco3-counter-read eco3-status-flag-edge \
 	tile-detail-place tile-check tile-equiv scan-shift-tile tile-early top-early-synth top-floorplan-check
 FLOW_CHECKS_GRADE := g1120-tile-check g1120-tile-equiv g1120-tile-early g1120-top-early-synth spare-top-early-synth
 FLOW_CHECKS_SPARE := spare-fixes spare-tile-check spare-check-tile-placed spare-tile-equiv spare-tile-early
@@ -49,12 +50,12 @@ check-steps:
 function-and-flow: export FUNCTION_THREADS := 7
 function-and-flow:
 	$(call ci_lanes,,function-top,model-test-eco2 function-eco2-ci g1120-tile-function g1120-top-function spare-tile-function spare-top-function,\
-	  function-tile model-test-eco1 function-eco1-ci,flow-checks)
+	  function-tile model-test-eco1 function-eco1-ci,flow-checks,model-test-eco3 function-eco3-ci)
 
 flow-checks:
 	$(call ci_lanes,$(FLOW_CHECKS_START),$(FLOW_CHECKS_TOP),$(FLOW_CHECKS_GRADE),$(FLOW_CHECKS_SPARE))
 
-# $(1) made first, in its order, then up to four lists of targets side by
+# $(1) made first, in its order, then up to five lists of targets side by
 # side, each in its order. Every target is made whatever failed before it.
 # Each target writes to a log of its own in $(CI_LOGS) (a file under its
 # base name), and the step prints a line for each target, then the end of
@@ -68,7 +69,7 @@ define ci_lanes
 	    echo "FAIL $$(basename $$target) ($$((SECONDS - start)) s)"; echo $$(basename $$target) >> $(CI_LOGS)/$@.failed; \
 	  fi; }; \
 	for target in $(1); do run $$target; done; \
-	for lane in "$(2)" "$(3)" "$(4)" "$(5)"; do \
+	for lane in "$(2)" "$(3)" "$(4)" "$(5)" "$(6)"; do \
 	  for target in $$lane; do run $$target; done & \
 	done; wait
 	@! test -s $(CI_LOGS)/$@.failed || { \
@@ -93,7 +94,7 @@ top-early-synth: tile-views $(BUILD)/synth/dgr_top/dgr_top.v
 # run. The grade's top takes its pins from release 1.0's abstract, so the
 # release's views are built first.
 SIGNOFF_STEPS := signoff-build tile-check tile-reports g1120-tile-check g1120-tile-reports spare-tile-check spare-tile-reports \
-	signoff-tile signoff-top signoff-eco1 signoff-g1120-tile signoff-g1120-top signoff-spare-tile signoff-spare-top signoff-eco2 \
+	signoff-tile signoff-top signoff-eco1 signoff-g1120-tile signoff-g1120-top signoff-spare-tile signoff-spare-top signoff-eco2 signoff-eco3 \
 	top-floorplan-check top-flat-timing top-insertion top-accfile top-check top-outline top-ir-columns views-check release-checksums \
 	eco1-floorplan-check eco1-flat-timing eco1-insertion eco1-ir-columns eco1-views-check \
 	g1120-floorplan-check g1120-flat-timing g1120-insertion g1120-accfile g1120-top-check g1120-top-outline g1120-ir-columns g1120-views-check \
@@ -103,7 +104,11 @@ SIGNOFF_STEPS := signoff-build tile-check tile-reports g1120-tile-check g1120-ti
 	eco2-terms-start eco2-terms eco2-wires mask-list mask-list-fail spare-check-eco2 spare-check-eco2-fail eco2-floorplan-check \
 	eco2-flat-timing eco2-insertion eco2-accfile eco2-top-check eco2-top-outline eco2-ir-columns eco2-block-slack eco2-views-check \
 	eco2-scan-shift eco2-bench-netlist signoff-eco2-xcheck-netlist \
-	xcheck eco1-xcheck g1120-xcheck spare-xcheck eco2-xcheck counter-read eco2-counter-read status-flag-edge
+	eco3-wires eco3-mask-list spare-check-eco3 spare-check-eco3-fail eco3-floorplan-check eco3-flat-timing eco3-insertion \
+	eco3-accfile eco3-top-check eco3-top-outline eco3-ir-columns eco3-block-slack eco3-views-check eco3-scan-shift \
+	eco3-bench-netlist signoff-eco3-xcheck-netlist \
+	xcheck eco1-xcheck g1120-xcheck spare-xcheck eco2-xcheck eco3-xcheck counter-read eco2-counter-read eco3-counter-read \
+	status-flag-edge eco3-status-flag-edge
 
 # Releases 1.0 to 1.4 rebuilt against their records: routed DEFs and
 # every view but the GDS, which carries its write time and is judged again
@@ -130,7 +135,7 @@ signoff-build: clean
 	$(MAKE) --no-print-directory tile-final tile-views tile-routed-picture top-final top-routed-picture views eco1-final eco1-picture eco1-views \
 	  g1120-tile-final g1120-tile-routed-picture g1120-views g1120-top-routed-picture \
 	  spare-tile-final spare-tile-routed-picture spare-views spare-top-routed-picture \
-	  eco2-final eco2-picture eco2-views
+	  eco2-final eco2-picture eco2-views eco3-final eco3-picture eco3-views
 
 signoff-tile:
 	signoff run signoff/dgr_tile.toml -j $(THREADS) --record --out $(BUILD)/signoff/dgr_tile

@@ -4,7 +4,9 @@
 A net is unchanged, extended (every old wire, via and patch is still there,
 with new wiring beside it) or rerouted. The check fails when a net that the
 connection list does not name has changed, when a tapped net lost any of its
-old wiring, or when any change reaches a held layer.
+old wiring, or when any change reaches a held layer. Signal nets named with
+--neighbours, which the router moved aside, may change as well; a clock net
+never may.
 """
 import argparse
 import re
@@ -17,10 +19,15 @@ def read_nets(path):
     start = text.index("\nNETS ")
     end = text.index("END NETS", start)
     nets = {}
+    clocks = set()
     for block in text[start:end].split(";"):
         match = re.search(r"^\s*-\s+(\S+)", block, re.M)
         if match:
-            nets[match.group(1).replace("\\", "")] = parse_routing(block)
+            name = match.group(1).replace("\\", "")
+            nets[name] = parse_routing(block)
+            if re.search(r"\+\s*USE\s+CLOCK\b", block):
+                clocks.add(name)
+    read_nets.clocks = clocks
     return nets
 
 
@@ -134,6 +141,8 @@ def main():
     parser.add_argument("--connections", required=True, help="connection list: lines 'tap NET', 'reroute NET', 'new NET'")
     parser.add_argument("--held", nargs="*", default=[], help="layers that no change may reach (wires and cuts)")
     parser.add_argument("--via-layers", default="", help="via name prefix map, as NAME=LOWER,CUT,UPPER;...")
+    parser.add_argument("--neighbours", nargs="*", default=[],
+                        help="unlisted signal nets that the router may move aside")
     parser.add_argument("--report", help="file for the per-net table")
     args = parser.parse_args()
 
@@ -151,7 +160,10 @@ def main():
         via_layers[name] = layers.split(",")
 
     start = read_nets(args.start)
+    clocks = read_nets.clocks
     final = read_nets(args.final)
+    clocks |= read_nets.clocks
+    neighbours = []
     failures = []
     rows = []
     changed = 0
@@ -177,8 +189,10 @@ def main():
         note = f", {len(patches)} patches re-made" if state == "extended" and patches else ""
         held = sorted(set(args.held) & touched)
         rows.append((name, listed.get(name, "-"), state + note, " ".join(sorted(touched))))
-        if name not in listed:
+        if name not in listed and (name in clocks or name not in args.neighbours):
             failures.append(f"{name}: {state}, but not on the connection list")
+        elif name not in listed:
+            neighbours.append(name)
         if listed.get(name) == "tap" and lost:
             failures.append(f"{name}: a tapped net lost {len(lost)} pieces of its wiring, first {lost[0]}")
         if held:
@@ -186,7 +200,8 @@ def main():
 
     lines = [f"{'net':28} {'listed':8} {'wiring':30} layers changed"]
     lines += [f"{name:28} {kind:8} {state:30} {layers}" for name, kind, state, layers in rows]
-    lines.append(f"{changed} nets with changed wiring, {len(listed)} on the connection list")
+    lines.append(f"{changed} nets with changed wiring, {len(listed)} on the connection list, "
+                 f"{len(neighbours)} named neighbours moved aside")
     if args.report:
         open(args.report, "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -246,32 +246,44 @@ class Connections:
         self.used = set()
 
 
-def read_connections(path):
-    if not os.path.isfile(path):
-        raise Unreadable(f"no connection list {path}")
+def read_connections(paths):
+    """Connection lists of metal-only changes made one on another. A later
+    list's connection of a pin replaces an earlier one's."""
+    if isinstance(paths, str):
+        paths = [paths]
     connections = Connections()
-    seen = set()
-    with open(path, encoding="utf-8") as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split("#")[0].split()
-            if not words:
-                continue
-            where = f"{path}:{number}"
-            if words[0] in ("new", "tap", "reroute") and len(words) == 2:
-                if words[1] in connections.kinds:
-                    raise Unreadable(f"{where}: net {words[1]} listed twice")
-                connections.kinds[words[1]] = words[0]
-            elif words[0] == "connect" and len(words) == 4:
-                if (words[1], words[2]) in seen:
-                    raise Unreadable(f"{where}: pin {words[1]} {words[2]} listed twice")
-                seen.add((words[1], words[2]))
-                connections.lines.append((words[1], words[2], words[3]))
-            elif words[0] in ("term", "or_term", "flag"):
-                continue
-            else:
-                raise Unreadable(f"{where}: cannot read '{line.strip()}'")
-    if not connections.lines:
-        raise Unreadable(f"{path}: no connect lines")
+    pins = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise Unreadable(f"no connection list {path}")
+        kinds = {}
+        seen = set()
+        count = 0
+        with open(path, encoding="utf-8") as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split("#")[0].split()
+                if not words:
+                    continue
+                where = f"{path}:{number}"
+                if words[0] in ("new", "tap", "reroute") and len(words) == 2:
+                    if words[1] in kinds:
+                        raise Unreadable(f"{where}: net {words[1]} listed twice")
+                    kinds[words[1]] = words[0]
+                elif words[0] == "connect" and len(words) == 4:
+                    if (words[1], words[2]) in seen:
+                        raise Unreadable(f"{where}: pin {words[1]} {words[2]} listed twice")
+                    seen.add((words[1], words[2]))
+                    pins[(words[1], words[2])] = words[3]
+                    count += 1
+                elif words[0] in ("term", "or_term", "flag"):
+                    continue
+                else:
+                    raise Unreadable(f"{where}: cannot read '{line.strip()}'")
+        if not count:
+            raise Unreadable(f"{path}: no connect lines")
+        for net, kind in kinds.items():
+            connections.kinds.setdefault(net, kind)
+    connections.lines = [(cell, pin, net) for (cell, pin), net in pins.items()]
     return connections
 
 
@@ -950,8 +962,8 @@ def main():
     parser.add_argument("--items", help="item numbers to run, separated by commas")
     parser.add_argument("--spread", type=float, default=8.0,
                         help="largest distance in um from a spare cell to its group's centre")
-    parser.add_argument("--used", metavar="CONNECTIONS",
-                        help="connection list of a metal-only change, whose spares are checked as used")
+    parser.add_argument("--used", metavar="CONNECTIONS", nargs="+",
+                        help="connection lists of metal-only changes, in order, whose spares are checked as used")
     args = parser.parse_args()
 
     report = Report()

@@ -503,8 +503,8 @@ def main():
     parser.add_argument("--check", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "spare_check.py"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--keep", action="store_true", help="keep the copies of caught faults as well")
-    parser.add_argument("--used", metavar="CONNECTIONS",
-                        help="connection list of a metal-only change on the layout: its spares are checked as used")
+    parser.add_argument("--used", metavar="CONNECTIONS", nargs="+",
+                        help="connection lists of metal-only changes on the layout, in order: their spares are checked as used")
     args = parser.parse_args()
 
     command = [sys.executable, args.check, "--plan", args.plan, "--lef", *args.lef]
@@ -512,7 +512,7 @@ def main():
         command += ["--chains", args.chains]
     unlisted = list(command)
     if args.used:
-        command += ["--used", args.used]
+        command += ["--used", *args.used]
     try:
         if not os.path.isfile(args.check):
             raise Unplantable(f"no check {args.check}")
