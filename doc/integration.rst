@@ -769,3 +769,60 @@ as it stands. For chip integration:
          buffers, the ``clk`` and ``cfg_clk`` flops
      * - 04 to 16
        - every spare, as in release 1.3
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with the output shift kept in the input link's
+skid buffer: a pass command that waits there after its transfer keeps the
+shift that ``CONTROL`` held at its transfer (interface specification,
+section Input link words). In releases 1.0 to 1.4 such a command took the
+shift that ``CONTROL`` held when it left the buffer, so a ``CONTROL``
+write while a command waited behind a coefficient word for a busy slot, or
+as a seventeenth pass, could round that pass with the new shift. On those
+dies, write ``CONTROL`` only while no pass command is in flight. The change
+is made in metal alone on release 1.4's routed top, and the tile is
+release 1.3's spare tile as it stands. For chip integration:
+
+- ``STATUS[31:28]`` reads 2.
+- Masks that change against release 1.4: M1 to M7 and V1 to V6. V7, M8,
+  V8, M9 and every base layer are release 1.4's (``make eco3-mask-list``).
+- The LEF of the block is release 1.0's, byte for byte, and the Liberty
+  views have release 1.0's pins and arcs (``make eco3-views-check``).
+- Scan chains are release 1.4's: chain 8 holds the eight spare flops that
+  now hold the shifts, in their places. The captured values of those
+  flops, of the queue's shift registers and of ``STATUS[28]`` and
+  ``[29]``'s response bits change, so a test program must be simulated
+  again on release 1.5's netlist.
+- Spares used by releases 1.4 and 1.5, listed in the specification,
+  sections Release 1.4 and Release 1.5. What remains for a later fix:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 84
+
+     * - Group
+       - Free spares
+     * - 01
+       - INV, 2 NAND2, 2 NOR2, OAI21, AO22, XOR2, BUFx6f, 3 hold buffers,
+         the ``clk`` and ``cfg_clk`` flops
+     * - 02
+       - INV, 2 NAND2, AOI21, OAI21, AO22, XOR2, BUFx6f, 3 hold buffers,
+         the ``cfg_clk`` flop
+     * - 03
+       - INV, NAND2, NOR2, AOI21, OAI21, 2 AO22, XOR2, BUFx6f, 3 hold
+         buffers, the ``clk`` and ``cfg_clk`` flops
+     * - 04 to 06
+       - every spare but the BUFx6f, the ``clk`` and ``cfg_clk`` flops
+         included
+     * - 07
+       - every spare but the BUFx6f, the ``clk`` flop included
+     * - 08
+       - every spare
+     * - 09 to 12
+       - INV, 2 NAND2, 2 NOR2, AOI21, OAI21, XOR2, BUFx6f, 3 hold buffers
+     * - 13 and 16
+       - INV, 2 NAND2, 2 NOR2, AOI21, OAI21, AO22, XOR2, BUFx6f, 3 hold
+         buffers
+     * - 14 and 15
+       - INV, 2 NAND2, 2 NOR2, AOI21, OAI21, AO22, XOR2, 3 hold buffers

@@ -222,7 +222,8 @@ link or give wrong results, and no error is reported.
 
 Up to sixteen passes can be queued. Passes run in the order of their
 commands, back to back. Each queued pass keeps the output shift that
-``CONTROL`` held when its command was taken from the link.
+``CONTROL`` held at its command's transfer, also when the command then
+waits in the skid buffer.
 
 Output link words
 -----------------
@@ -329,10 +330,10 @@ register and an access refused during a compute reset clear nothing. A
 configuration reset alone leaves the bit as it is; see the configuration
 reset below for the one read that it abandons after the clear.
 
-``STATUS[31:28]`` (metal revision) reads 1 from release 1.4 on, the first
-change made in metal alone on the base of release 1.3. It read 0 in
-releases 1.0 to 1.3, where ``STATUS[31:13]`` all read 0; software tells a
-die with the release 1.4 change from one without by this field. Up to
+``STATUS[31:28]`` (metal revision) counts the changes made in metal
+alone on the base of release 1.3: 0 in releases 1.0 to 1.3, where
+``STATUS[31:13]`` all read 0, 1 in release 1.4 and 2 in release 1.5.
+Software tells the dies apart by this field. Up to
 release 1.3, ``STATUS[3]`` read 0 as well.
 
 A read of a counter returns the count of the events at rising ``clk``
@@ -413,6 +414,13 @@ Conflicts
        or it completes normally and the pass uses the new value. No pass
        starts while an access that has reached the compute domain is in
        progress.
+   * - ``WTERM`` write while a pass command waits in the skid buffer
+     - A waiting command is not queued, so ``STATUS[0]`` can read 1
+       while one waits (for two edges after the last pass ends, with the
+       command behind a coefficient word for that pass's slot), and the
+       write then completes normally. The command's pass uses the new
+       value, also when the command was transferred before the write's
+       ``cfg_req`` rose.
    * - Register access during a compute reset
      - Refused with ``cfg_error`` or completed normally, by the edges given
        in section Register port.
