@@ -21,7 +21,10 @@ and that plan (S2-1 to S2-7). E findings come from the review of the
 metal-only change's plan in the architecture (E-1 to E-4), and R5 findings
 from a reading of the plan in the specification, section Release 1.4, its
 connection list, patch and ECO script, by a reviewer who had only the
-requirements, the architecture and those files (R5-1 to R5-5).
+requirements, the architecture and those files (R5-1 to R5-5). R15
+findings come from a reading of the plan in the specification, section
+Release 1.5, its patch, connection list and generator, by a reviewer who
+had only the requirements and those files (R15-1 to R15-7).
 
 .. list-table::
    :header-rows: 1
@@ -561,3 +564,39 @@ requirements, the architecture and those files (R5-1 to R5-5).
      - low
      - Added to the plan, the integration notes and the interface specification.
      - ``make signoff``: the own checks of release 1.4 and ``make release-checksums``.
+
+   * - R15-1
+     - The routing text kept the listed nets to M2 to M5, where the hook and the routed ECO use M2 to M7 and ten unlisted nets moved; the rerouted-net bound of 71 counted only the list.
+     - high
+     - The text gives the layer range that was routed and why, the wiring check accepts the ten moved nets only by name, and the bound is 81, the list's 71 nets and the ten named neighbours.
+     - ``make eco3-wires`` (fails with a neighbour left off its list); sign-off ``goals`` and ``frozen`` of ``dgr_top_eco3``.
+   * - R15-2
+     - The taps lengthen the skid buffer's enable nets by up to 90 um; the second entry's enable carries the top's worst setup, which falls from +77.3 to +62.6 ps in the flow.
+     - medium
+     - Not changed: the slack stays positive. Loading ``spare_shift`` whenever the second entry is empty would drop those taps, but is a different RTL change. The plan gives the cost in its Timing section.
+     - Sign-off ``slack`` of ``dgr_top_eco3``; ``make eco3-paths``.
+   * - R15-3
+     - A pass command waiting in the skid buffer is not queued, so ``STATUS[0]`` reads 1 for two edges after the last pass ends and a ``WTERM`` write completing then reaches a command transferred before it; the Conflicts table did not give that outcome.
+     - medium
+     - The interface specification gives the outcome in Conflicts. The RTL is unchanged.
+     - Not covered by a bench case.
+   * - R15-4
+     - The integration notes said that a release 1.4 test program applies unchanged, but eight spare flops, the queue's shift registers and two response bits capture other values.
+     - medium
+     - The notes say that test programs must be simulated again on release 1.5's netlist.
+     - Scan shift through every chain of the ECO's netlist.
+   * - R15-5
+     - The generator took the enables from fixed pin positions of two cells whose terms come in opposite order, and checked only that they are complementary.
+     - low
+     - The generator checks the kind registers' next states against the enables that it found.
+     - ``make eco3-plan``; equivalence of ``dgr_top_eco3``.
+   * - R15-6
+     - The interface specification did not mark the shift rule as new in release 1.5.
+     - low
+     - The integration notes, section Release 1.5, state what earlier releases do; the interface specification states the rule of the current release.
+     - Reading.
+   * - R15-7
+     - The plan had no timing section and did not say how the checks see the change; the bench never writes ``CONTROL`` while both entries hold commands.
+     - low
+     - Both sections are written. The bench case with both entries holding commands is not added.
+     - Bench ``shift_capture``; the own checks named in the plan.
