@@ -4,12 +4,13 @@
 STATUS_FLAG_RTL ?= $(ECO2_SRC)/rtl
 STATUS_FLAG_RUNS := $(foreach period,0.943 0.893,$(foreach offset,0 0.3 0.801 1.3 2.2 3.7,$(foreach seed,1 2 3,$(period):$(offset):$(seed))))
 STATUS_FLAG_OUT ?= $(SIM_BUILD)/status_flag
+STATUS_FLAG_TB ?= verif/dgr_status_flag_tb.sv
 
 .PHONY: status-flag-edge
 status-flag-edge: eco2-sources
 	@mkdir -p $(STATUS_FLAG_OUT)
 	@printf '%s\n' $(addprefix $(STATUS_FLAG_RTL)/,dgr_pkg.sv dgr_sync.sv dgr_regs_port.sv dgr_regs_core.sv dgr_regs.sv) \
-	  verif/dgr_status_flag_tb.sv > $(STATUS_FLAG_OUT)/files.f
+	  $(STATUS_FLAG_TB) > $(STATUS_FLAG_OUT)/files.f
 	@failed=0; for run in $(STATUS_FLAG_RUNS); do \
 	  IFS=: read -r period offset seed <<< "$$run"; \
 	  log=$(STATUS_FLAG_OUT)/p$${period}_o$${offset}_s$$seed.log; \
