@@ -135,7 +135,8 @@ eco3-xcheck-netlist: eco3-sources
 # 1.5's patched register block
 .PHONY: eco3-status-flag-edge eco3-counter-read
 eco3-status-flag-edge: eco3-sources
-	$(MAKE) --no-print-directory status-flag-edge STATUS_FLAG_RTL=$(ECO3_SRC)/rtl STATUS_FLAG_OUT=$(SIM_BUILD)/status_flag_eco3
+	$(MAKE) --no-print-directory status-flag-edge STATUS_FLAG_RTL=$(ECO3_SRC)/rtl STATUS_FLAG_OUT=$(SIM_BUILD)/status_flag_eco3 \
+	  STATUS_FLAG_TB=$(ECO3_SRC)/verif/dgr_status_flag_tb.sv
 
 eco3-counter-read: eco3-sources
 	$(MAKE) --no-print-directory counter-read COUNTER_READ_SRC=$(ECO3_SRC) COUNTER_READ_OUT=$(SIM_BUILD)/counter_read_eco3
