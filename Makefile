@@ -27,8 +27,10 @@ clean:
 # Continuous integration (.ci/run makes each step and counts). One step
 # makes lists of targets side by side. A top bench's build is one large
 # compile on one core for most of its time, so each bench's sign-off run
-# has a lane of its own from the start, and the top's function checks, the
-# longest, set the step's time. The flow's checks follow two syntheses that
+# has a lane of its own from the start; the top's function checks and
+# release 1.5's patched bench, the longest, set the step's time. Release
+# 1.4's patched bench, which release 1.5's contains, runs in its sign-off
+# run in make signoff. The flow's checks follow two syntheses that
 # all of them read, then split into three lanes: release 1.0's tile and
 # top with every simulator run (the simulator's cache is shared), the
 # grade's tile and tops, and the spare tile.
@@ -49,13 +51,13 @@ check-steps:
 
 function-and-flow: export FUNCTION_THREADS := 7
 function-and-flow:
-	$(call ci_lanes,,function-top,model-test-eco2 function-eco2-ci g1120-tile-function g1120-top-function spare-tile-function spare-top-function,\
-	  function-tile model-test-eco1 function-eco1-ci,flow-checks,model-test-eco3 function-eco3-ci)
+	$(call ci_lanes,,function-top,model-test-eco3 function-eco3-ci g1120-tile-function g1120-top-function spare-tile-function spare-top-function,\
+	  function-tile model-test-eco1 function-eco1-ci model-test-eco2,flow-checks)
 
 flow-checks:
 	$(call ci_lanes,$(FLOW_CHECKS_START),$(FLOW_CHECKS_TOP),$(FLOW_CHECKS_GRADE),$(FLOW_CHECKS_SPARE))
 
-# $(1) made first, in its order, then up to five lists of targets side by
+# $(1) made first, in its order, then up to four lists of targets side by
 # side, each in its order. Every target is made whatever failed before it.
 # Each target writes to a log of its own in $(CI_LOGS) (a file under its
 # base name), and the step prints a line for each target, then the end of
@@ -69,7 +71,7 @@ define ci_lanes
 	    echo "FAIL $$(basename $$target) ($$((SECONDS - start)) s)"; echo $$(basename $$target) >> $(CI_LOGS)/$@.failed; \
 	  fi; }; \
 	for target in $(1); do run $$target; done; \
-	for lane in "$(2)" "$(3)" "$(4)" "$(5)" "$(6)"; do \
+	for lane in "$(2)" "$(3)" "$(4)" "$(5)"; do \
 	  for target in $$lane; do run $$target; done & \
 	done; wait
 	@! test -s $(CI_LOGS)/$@.failed || { \
