@@ -112,7 +112,7 @@ SIGNOFF_STEPS := signoff-build tile-check tile-reports g1120-tile-check g1120-ti
 	xcheck eco1-xcheck g1120-xcheck spare-xcheck eco2-xcheck eco3-xcheck counter-read eco2-counter-read eco3-counter-read \
 	status-flag-edge eco3-status-flag-edge
 
-# Releases 1.0 to 1.4 rebuilt against their records: routed DEFs and
+# Releases 1.0 to 1.5 rebuilt against their records: routed DEFs and
 # every view but the GDS, which carries its write time and is judged again
 # by sign-off.
 .PHONY: release-checksums
@@ -125,6 +125,8 @@ release-checksums:
 	$(PYTHON) scripts/release_checksums.py --record runs/release_1_3.rst --root $(BUILD) --prefix views_spare/ --exclude-suffix .gds
 	$(PYTHON) scripts/release_checksums.py --record runs/release_1_4.rst --root $(BUILD) --prefix dgr_top_eco2/
 	$(PYTHON) scripts/release_checksums.py --record runs/release_1_4.rst --root $(BUILD) --prefix views_eco2/ --exclude-suffix .gds
+	$(PYTHON) scripts/release_checksums.py --record runs/release_1_5.rst --root $(BUILD) --prefix dgr_top_eco3/
+	$(PYTHON) scripts/release_checksums.py --record runs/release_1_5.rst --root $(BUILD) --prefix views_eco3/ --exclude-suffix .gds
 
 .PHONY: signoff signoff-build signoff-tile signoff-top signoff-scan-tile signoff-scan-top
 signoff:

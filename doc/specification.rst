@@ -1917,3 +1917,15 @@ How the checks see the change
 - The other own checks of release 1.4 run on the ECO's database under
   ``eco3-`` names, and the views are read back with the top's LEF equal
   to release 1.0's.
+
+Results of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first ECO run tapped ``spare_valid`` directly at each word bit and
+missed setup by 84 ps on the skid buffer's select tree; with the two
+spare buffers, ``dgr_top_eco3`` passed its whole sign-off (SIGNOFF PASS)
+in the development build: setup +61.4 ps, hold +8.3 ps, 165.8 mW, no
+cell added, removed, resized or moved, 81 nets rerouted. The figures come
+from the runs recorded in ``runs/dgr_top_eco3/closure.rst`` and
+``runs/release_1_5.rst``. No ``make signoff`` from a clean clone and no
+release run of ``dgr_top_eco3`` has been made.

@@ -89,7 +89,7 @@ ECO3_PICTURE_AREA ?= 128 60 183 300
 eco3-picture: eco3-final
 	awk '$$1 == "connect" && $$2 ~ /^spare_/ { print $$2 }' $(ECO3_CONNECTIONS) | sort -u > $(ECO3_REPORTS)/eco3_cells.txt
 	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO3_RESULTS)/6_final.def --lef $(subst $(TILE_VIEWS),$(STILE_VIEWS),$(ECO1_PICTURE_LEFS)) \
-	  --cells $(ECO3_REPORTS)/eco3_cells.txt --area $(ECO3_PICTURE_AREA) --png $(ECO3_BUILD)/$(ECO3)_strip.png
+	  --cells $(ECO3_REPORTS)/eco3_cells.txt --area $(ECO3_PICTURE_AREA) --width 300 --png $(ECO3_BUILD)/$(ECO3)_strip.png
 
 # the four-state reset check on the ECO's netlist, with release 1.4's spare flop as the flag
 .PHONY: signoff-eco3-xcheck-netlist

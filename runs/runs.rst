@@ -280,3 +280,33 @@ tile abstract are estimates.
      - 0 beyond stock
      - eight routed DEFs as recorded; release checksums of 1.0 to 1.4 passed
      - ``release_1_4.rst``, section Clean clone
+   * - release 1.5 ECO, spare ``spare_valid`` taps direct, M2 to M7
+     - 6ec01e7 (list before its buffers)
+     - detailed route of the listed nets
+     - -84.3 (ECO session)
+     -
+     - +8.3
+     - 0
+     - 0
+     - release 1.4's cells
+     - ``dgr_top_eco3/closure.rst``, run 1
+   * - release 1.5 ECO, ``spare_valid`` through two spare buffers, M2 to M5
+     - 6ec01e7 (hook at M2 to M5)
+     - detailed route of the listed nets
+     - +61.9 (ECO session)
+     -
+     - +8.3
+     - 0
+     - 0
+     - release 1.4's cells; 74 unlisted nets moved, a clock net among them
+     - ``dgr_top_eco3/closure.rst``, run 3 (discarded)
+   * - release 1.5 ECO, the same at M2 to M7, sign-off
+     - b92a6fb
+     - GDS, views, sign-off
+     - +61.4
+     - 0
+     - +8.3
+     - 0
+     - 0 beyond stock
+     - 2,711.3 um2, release 1.4's cells; 81 nets rerouted
+     - ``dgr_top_eco3/closure.rst`` (SIGNOFF PASS, 30 passed)

@@ -77,6 +77,20 @@ dgr_top_eco2,setup_slack_ns,0.07583
 dgr_top_eco2,synth_cells,10926
 dgr_top_eco2,timed_endpoints,21652
 dgr_top_eco2,wire_length_um,486260
+dgr_top_eco3,bench_cycles_per_visibility,128
+dgr_top_eco3,cell_area_um2,2711.3
+dgr_top_eco3,core_area_um2,7708.08
+dgr_top_eco3,die_area_um2,94732
+dgr_top_eco3,excepted_endpoints,616
+dgr_top_eco3,exceptions,17
+dgr_top_eco3,hold_slack_ns,0.008348
+dgr_top_eco3,max_delays_ns,15.893
+dgr_top_eco3,period_ns,0.893
+dgr_top_eco3,power_mw,165.776
+dgr_top_eco3,setup_slack_ns,0.061388
+dgr_top_eco3,synth_cells,11059
+dgr_top_eco3,timed_endpoints,21668
+dgr_top_eco3,wire_length_um,488354
 dgr_top_g1120,bench_cycles_per_visibility,128
 dgr_top_g1120,cell_area_um2,2664.29
 dgr_top_g1120,core_area_um2,7708.08

@@ -260,3 +260,20 @@ lines was not run. The new logic is covered by lines and branches, and by
 the targeted edge runs of ``make status-flag-edge``. Lines were covered to
 99.879% (824 of 825) and branches to 99.407% (503 of 506), with the same
 three places missed as in release 1.0.
+
+Release 1.5
+-----------
+
+The whole sign-off run of ``signoff/dgr_top_eco3.toml`` with ``--record``
+(development build, commit b92a6fb) drew its mutants from the patched
+copy with the bench patches of releases 1.1, 1.4 and 1.5. All 30 of the
+general draw were caught, and 18 of 20 in control logic, with one more
+proved equivalent (107, the second entry's load condition). The two
+survivors are 93 and 110, as in releases 1.0 to 1.4. No mutant of this
+draw lies in the new shift registers of the skid buffer, so mutation
+says nothing about how well the bench sees them; a draw aimed at those
+lines was not run. The bench run ``shift_capture`` fails on release 1.4's
+copy, which lacks them. Lines were covered to 99.879% (827 of 828) and
+branches to 99.407% (503 of 506), with the same places missed as in
+release 1.4.
+
