@@ -1874,7 +1874,7 @@ to V6.
 Timing
 ~~~~~~
 
-The new flops' data inputs have at least +118 ps of setup and +44 ps of
+The new flops' data inputs have at least +122 ps of setup and +44 ps of
 hold in the ECO stage's own session (both corners loaded, the flow's
 constraints), and the queue's chains take ``word_shift`` a full cycle
 before they are read. The cost is on the taps: the skid buffer's
