@@ -163,6 +163,6 @@ Not covered
   command.
 - The four-state check on a netlist leaves the scan outputs out.
 - CI passed on commit 8f0024a in 37.9 minutes beside the sign-off run of
-  ``dgr_top_eco3``, over the 20 minutes that it aims at; release 1.5's
-  patched bench, whose bench model compiles on one core, set the time.
-  An unshared run was not timed.
+  ``dgr_top_eco3``, and alone on commit 7fbb488 in 43.3 minutes, over the
+  20 minutes that it aims at; release 1.5's patched bench, whose bench
+  model compiles on one core, set the time both times.

@@ -165,8 +165,10 @@ CI passed (1 passed, 0 failed) on commit 8f0024a in 37.9 minutes
 (`-j 8`): release 1.5's patched bench took 2,086 s, most of it one
 compile of its 22 MB bench model on one core, the top's function checks
 1,291 s, the tile's function checks 597 s, release 1.1's patched bench
-558 s and the flow's checks 1,164 s. That is over the 20 minutes that CI
-aims at; an unshared run was not timed.
+558 s and the flow's checks 1,164 s. Alone on the machine, on commit
+7fbb488, it passed in 43.3 minutes (2,600 s), release 1.5's patched
+bench again setting the time. Both are over the 20 minutes that CI aims
+at.
 
 ## Repository
 
